@@ -1,0 +1,284 @@
+Khiva-OC implementation plan
+============================
+
+Khiva-OC is built as a top level, ``khiva_oc``, and four copies of one
+hardened partition, ``khiva_part``. Each partition serves four lanes and holds
+their 128-bit slice of every vector register bank, the collector entry data,
+the bank-to-collector crossbar, the quad swizzle and the operand output
+registers. The top holds the bank scheduler, the uniform register file, the
+16-lane exchange, write-back bank selection, the APB registers and the
+load-return stations. What is seen at the ports is specified in the interface
+specification. This plan gives the structure behind it, the floorplan, the
+clocking and the budgets.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level
+     - ``khiva_oc``
+   * - Partition, four copies
+     - ``khiva_part``, instances ``u_part0`` (west, lanes 0 to 3) to ``u_part3`` (east, lanes 12 to 15)
+   * - Sizing parameter
+     - ``oc_pkg::COLLECTOR_ENTRIES``, accepted range 3 to 6
+   * - Clocks
+     - ``clk`` 1.0 ns, ``pclk`` 5.0 ns, asynchronous
+   * - Resets
+     - ``rst_n`` (``clk`` domain), ``presetn`` (``pclk`` domain), both active low
+   * - Modes
+     - ``func``, and ``shift`` with ``scan_en`` high and both clocks at 10 ns
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Content
+   * - ``oc_issue``
+     - top
+     - issue register, pair decode into bank, row and uniform address per source
+   * - ``oc_bank_sched``
+     - top
+     - collector entry table, per-bank and per-uniform-memory grant arbiters, exchange arbitration, in-order dispatch, ``iss_ready`` admission
+   * - ``oc_uniform``
+     - top
+     - two uniform memories, APB write requester, broadcast tags
+   * - ``oc_exchange``
+     - top
+     - 16-lane exchange input and output registers, modes index, up, down and xor
+   * - ``oc_wb_select``
+     - top
+     - result destination registers, per-bank write queue control, write commands
+   * - ``oc_apb_regs``
+     - top
+     - APB slave, ``pclk`` registers, request and acknowledge handshake to the ``clk`` registers
+   * - ``oc_ldret_station``
+     - top
+     - one load-return station, used twice
+   * - ``oc_bank``
+     - partition
+     - two register file macros of one bank, read command and write data registers
+   * - ``oc_collector``
+     - partition
+     - entry data storage, ``COLLECTOR_ENTRIES`` x 6 sources x 128 bits
+   * - ``oc_xbar``
+     - partition
+     - crossbar from the four banks, the uniform stations and the exchange return to the entries and outputs
+   * - ``oc_swizzle``
+     - partition
+     - quad lane select
+   * - ``oc_operand_out``
+     - partition
+     - dispatch station and operand output registers
+   * - ``oc_result_in``
+     - partition
+     - result data and mask registers at the north edge and near the banks, hold registers
+   * - ``oc_sram_128x64``, ``oc_sram_256x64``
+     - both
+     - wrappers of ``fakeregfile_128x64`` and ``fakeram_256x64``
+   * - ``oc_clock_gate``, ``oc_sync``, ``oc_reset_sync``
+     - both
+     - wrappers of ``ICGx1_ASAP7_75t_R``, two-flop synchronizers and reset synchronizers
+
+Register file
+-------------
+
+Each partition holds, for each bank b, two ``fakeregfile_128x64`` macros
+(``u_bank<b>/u_sram_lo`` for local lanes 0 and 1, ``u_sram_hi`` for lanes 2
+and 3). Each macro has a read port and a write port with a bit mask, clocked by
+``clk``. A lane's write mask bit is repeated over its 32 bits. The two uniform
+memories are ``fakeram_256x64`` single-port macros in ``u_uniform``.
+
+Read pipeline
+-------------
+
+Edges are counted from the acceptance edge A0 of a pair. A source granted at
+edge g follows the same steps whatever its pair's age.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Action
+   * - A0
+     - top, west
+     - pair accepted into the issue register
+   * - A1
+     - top, centre
+     - decoded pair written into the collector entry at the tail of the entry ring
+   * - g (A2 or later)
+     - top, centre
+     - grant registers per bank and uniform memory, with entry and source number
+   * - g+1
+     - partition, south edge
+     - read command station, drives the register file read address; uniform memory address captured at the top
+   * - g+2
+     - macros
+     - register file read; uniform data captured at the partition's uniform station
+   * - g+3
+     - partition
+     - bank and uniform data through the crossbar into the entry storage and, when its pair leaves now, into the operand output register
+   * - g+3
+     - top, centre
+     - for a shuffled source, the partitions' bank data captured in the exchange input register
+   * - g+4
+     - top, centre
+     - exchange output register
+   * - g+5
+     - partition
+     - exchanged data into the entry storage and, when its pair leaves now, into the operand output register
+
+A source is ready at g+3, or g+5 if shuffled. An entry is ready at edge R, the
+latest ready edge of its sources. Entries leave in acceptance order, one per
+cycle, so the dispatch edge of entry i is ``D = max(R, D(i-1) + 1)``. The
+dispatch command is registered at the top at D-2, captured at each
+partition's dispatch station at D-1, and selects the output registers' inputs
+at D. At D the output register of each source takes the data arriving for that
+entry and source at D, or else the entry storage. The top's ``opd_valid``,
+``opd_warp`` and ``opd_tag`` registers at the north strip follow the same
+D-2, D-1, D pipeline.
+
+A pair without conflict or shuffle is granted at A2, dispatched at A5, and
+its entry lives from A1 to A5. The entry is reused by the pair allocated at
+that same edge.
+
+Bank scheduler
+~~~~~~~~~~~~~~
+
+The collector entries form a ring. The head is the oldest entry, the tail the
+next to be allocated. Every source of every entry with a pending read is a
+request to its bank (vector) or uniform memory (uniform). Each bank grants one
+request per cycle, oldest entry first from the head, wrapping around the ring,
+and within an entry in source order slot 0 sources 0 to 2 then slot 1 sources
+0 to 2. The grant is a priority chain over the ring, built as a grouped carry
+look-ahead: each entry is a group whose generate is "has a request", the
+chain starts at the head, and the end-around carry closes the ring (the
+grouped and simultaneous look-ahead carry of Hartman's "Summary of Binary
+Adders"). A uniform memory grants the APB write first, then reads in the same
+order.
+
+The exchange is a shared resource. In each cycle at most one shuffled source
+is granted: the oldest pending one. Other shuffled sources are not eligible in
+that cycle and wait. An assertion checks that a bank with an eligible pending
+request is granted in that cycle.
+
+``iss_ready`` is registered. It is high in a cycle only if an entry is certain
+to be free at the A1 edge of a pair accepted in that cycle, counting entries
+whose dispatch command is already registered, and it is low in the cycle after
+a pair with two shuffled sources is accepted. No accepted pair waits for an
+entry.
+
+Write-back pipeline
+~~~~~~~~~~~~~~~~~~~
+
+At W0 the result data and masks are captured at each partition's north edge
+and the destinations at the top's north strip. At W1 the top computes bank and
+row and registers one write command per bank, while each partition moves both
+results' data to registers beside the banks. At W2 the macros write. The top
+keeps, per bank, the state of a queue of one waiting result. A waiting
+result's data is copied into the bank's hold register in the partition at the
+edge its command says, and written from there one cycle later.
+
+Partition interface
+-------------------
+
+All partition inputs come from top registers and all outputs go to top
+registers, except the north-edge ports, which connect through the top's port
+buffers to the top ports. Times are the edges of the read and write pipelines
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Timing and meaning
+   * - ``rd_valid``, ``rd_row``, ``rd_entry``, ``rd_source``, ``rd_exchange``
+     - in
+     - per bank 1, 7, ``ENTRY_W``, 3, 1
+     - Grant registered at the top at g, captured at the read command station at g+1. ``rd_exchange`` marks a shuffled source.
+   * - ``uni_valid``, ``uni_entry``, ``uni_source``, ``uni_half``
+     - in
+     - per uniform memory 1, ``ENTRY_W``, 3, 1
+     - Uniform read tags, registered at the top at g+1, captured at the uniform station at g+2.
+   * - ``uni_data``
+     - in
+     - 2 x 64
+     - Uniform memory read data after g+1, captured at the uniform station at g+2.
+   * - ``xchg_out_data``
+     - out
+     - 128
+     - The shuffled source's bank data, from the crossbar after g+2 to the top's exchange input register at g+3.
+   * - ``xchg_ret_valid``, ``xchg_ret_entry``, ``xchg_ret_source``, ``xchg_ret_data``
+     - in
+     - 1, ``ENTRY_W``, 3, 128
+     - Exchange output registered at the top at g+4, into entry storage or output registers at g+5.
+   * - ``disp_valid``, ``disp_entry``, ``disp_zero``, ``disp_swizzle``
+     - in
+     - 1, ``ENTRY_W``, 6, 48
+     - Dispatch command registered at the top at D-2, captured at the dispatch station at D-1. ``disp_zero`` marks sources that give 0 (kind none or reserved, or an invalid slot).
+   * - ``wr_valid``, ``wr_row``, ``wr_select``
+     - in
+     - per bank 1, 7, 2
+     - Write command registered at the top at W1, drives the macros' write port for the write at W2. ``wr_select`` 0 and 1 take result port 0 or 1, 2 the hold register.
+   * - ``hold_load``, ``hold_select``
+     - in
+     - per bank 1, 1
+     - Registered at the top at W1. At W2 the bank's hold register loads result port ``hold_select``.
+   * - ``wb_valid``, ``wb_mask``, ``wb_data``
+     - in
+     - 2, 2 x 4, 2 x 128
+     - North edge, captured at W0.
+   * - ``opd_data``
+     - out
+     - 6 x 128
+     - North edge, operand output registers. Source s = 3k + source, local lane l in bits (4s+l)*32+31:(4s+l)*32.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, from the top's reset pipeline.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - Scan chains of the partition.
+
+Resets and clock crossings
+--------------------------
+
+``rst_n`` passes through one reset synchronizer at the top (asynchronous
+assertion, release on the second edge) and then two pipeline flops. The
+first pipeline flop is at the top and feeds the partitions' ``rst_n``, which
+each partition registers once. The top's own logic takes a copy delayed by the
+same two flops, so every register of the ``clk`` domain leaves reset on the
+same edge. Registers use synchronous reset, because ASAP7's scan flops have no
+asynchronous reset. ``iss_ready`` and ``opd_valid`` are gated by the
+synchronizer's output, which falls as soon as ``rst_n`` falls, and the result
+valid bits are captured through the same gate.
+
+``presetn`` has its own synchronizer in the ``pclk`` domain, which gates
+``apb_ready``. APB accesses to ``clk`` registers cross by a four-phase
+request and acknowledge handshake through two-flop synchronizers. Address and
+data are held stable while the request is high. The ``pclk`` side sees a core
+reset at once through a synchronizer whose flops ``rst_n`` clears
+asynchronously, and sees the ``clk`` domain ready again only after a ready
+flag from that domain has crossed. After its reset, the ``clk`` side ignores
+the request until it has seen it low. Together these make an access that the
+``pclk`` side reported as failed impossible to perform later, for any length
+of core reset.
+
+The load-return stations have no reset. Their data registers are clock-gated
+by the valid bit, and the valid bits are plain flops.
+
+Floorplan
+---------
+
+Section to be completed from the first synthesis.
