@@ -1,0 +1,22 @@
+# clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# the flow sets ::scan_enable_free to leave scan_en switching, so that placement and hold repair
+# also see the shift paths
+if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
+  # scan_en is tied low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] khiva_oc.common.sdc]
+
+# scan_in and scan_out carry no functional data. A zero external delay keeps them timed to clk
+# without giving them a budget.
+set_input_delay {*}$core_clock 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core_clock 0 [get_ports scan_out*]

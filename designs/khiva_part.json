@@ -1,0 +1,75 @@
+{
+ "top": "khiva_part",
+ "files": [
+  "rtl/oc_pkg.sv",
+  "rtl/oc_sram_128x64.sv",
+  "rtl/oc_clock_gate.sv",
+  "rtl/oc_bank.sv",
+  "rtl/oc_collector.sv",
+  "rtl/oc_xbar.sv",
+  "rtl/oc_swizzle.sv",
+  "rtl/oc_operand_out.sv",
+  "rtl/oc_result_in.sv",
+  "rtl/khiva_part.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "more_resets": [],
+ "bench": {
+  "top": "khiva_oc_tb",
+  "files": [
+   "rtl/oc_sram_256x64.sv",
+   "rtl/oc_sync.sv",
+   "rtl/oc_reset_sync.sv",
+   "rtl/oc_issue.sv",
+   "rtl/oc_bank_sched.sv",
+   "rtl/oc_uniform.sv",
+   "rtl/oc_exchange.sv",
+   "rtl/oc_wb_select.sv",
+   "rtl/oc_apb_regs.sv",
+   "rtl/oc_ldret_station.sv",
+   "rtl/khiva_oc.sv",
+   "tb/oc_model.sv",
+   "tb/khiva_oc_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload +seed=1"
+  ],
+  "instance": "dut.u_part0"
+ },
+ "spec": "doc/interface.rst",
+ "model": "tb/oc_model.sv",
+ "macros": [
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/khiva_part.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time from the
+requirements and the plan alone, by working concrete cases through it. The
+tables keep each failing case, its severity, the fix now in the plan or the
+specification, and the test or run that covers it. Bench runs are named by
+their ``+test=`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A pair with a shuffle finished at A8, and the unshuffled pair behind it waited for in-order delivery and took 8 cycles. Back-to-back double-shuffle pairs grew to 14 cycles, and the issue register accepted pairs without an entry.
+     - high
+     - Shuffled bank data goes from the crossbar straight to the exchange, which is arbitrated one source per cycle. ``iss_ready`` is low for a cycle after a double-shuffle pair and is raised only when an entry is certain to be free.
+     - bench ``shuffle``, read and shuffle latency figures
+   * - R2
+     - Two results for bank 0 in one cycle and a third in the next: the third was dropped, although random traffic breaks the old rule about one cycle in nine.
+     - high
+     - One waiting place per bank, oldest first. The ALU rule is at most k+1 results for one bank in k cycles. A result that finds the place taken sets ``WB_OVERRUN``.
+     - bench ``writeback``, write-back latency figure
+   * - R3
+     - The L1 left reset an edge before the core, and a beat in station 1 was cleared by the core reset and lost.
+     - high
+     - The stations have no reset and their valid bits are not clock-gated. ``rst_n`` does not touch the bus.
+     - bench ``reset_core``, four-state simulation
+   * - R4
+     - Separate synchronizers in the top and one partition released on adjacent edges and tore a result across lanes.
+     - medium
+     - One synchronizer at the top and the same number of pipeline flops to every register of the ``clk`` domain.
+     - bench ``reset_core`` (release at every phase with a result and a pair in the first cycle)
+   * - R5
+     - A registered ``iss_ready`` completed a transfer on the first edge of reset, and the same edge cleared the pair. ``apb_ready`` had the same fault.
+     - medium
+     - Both readies are gated by their reset synchronizer's output, which falls with the reset.
+     - bench ``reset_core``, ``reset_apb``
+   * - R6
+     - With uniform memory 0 read every cycle, an APB write either waited forever or took the address of a granted read.
+     - medium
+     - The APB write is the uniform memory's first-priority requester. Pairs accepted after completion read the new word.
+     - bench ``uniform``
+   * - R7
+     - Macros alone draw about 1 W/mm2, and point feeds 50 um apart drop 1.7%, over the top's share.
+     - high
+     - The M8/M9 mesh is fed on 16 um strap segments at a 50 um pitch. The limit is shared as 0.5% in a partition and 2.0% at the top.
+     - ``signoff`` ir at both levels, own drop sum
+   * - R8
+     - Port buffers, stations, exchange registers and repeaters alone make about 16,500 top cells before any control logic.
+     - medium
+     - The plan carries about 21,000 top cells. Counts are reported per level at each synthesis.
+     - synthesis reports in runs/
+   * - R9
+     - The south centre of a partition falls on the backs of two macros, where M1 to M4 are blocked.
+     - low
+     - The clock pin sits in bank 1's channel.
+     - floorplan check in CI
+   * - R10
+     - Budgets written from 900 ps of logic per cycle ignore the scan flop's clock-to-output and setup and the derates.
+     - low
+     - Budgets are written from 760 ps.
+     - placed timing at SS at both levels
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a bank conflict, shuffled sources of two younger pairs were granted in the same cycle in different banks and met at the one-source exchange input.
+     - high
+     - The exchange is granted like a bank, one shuffled source per cycle, oldest first. Other shuffled sources are not eligible in that cycle.
+     - bench ``shuffle`` (the collision case), grant assertion in ``oc_bank_sched``
+   * - S2
+     - Pairs spaced by the issue side left bunched after an older pair's conflict, and a fixed-latency ALU returned eight bank 0 results in four cycles.
+     - high
+     - The rule is also stated for the warp scheduler, counted in accepted pairs. In-order delivery of at most one pair per cycle carries it to ``wb_``.
+     - bench ``writeback`` (bunched delivery with a fixed-latency ALU model)
+   * - S3
+     - Pairs alternating between banks {0,0,1,1} and {2,2,3,3} hold each entry five cycles, so four entries give 0.8 pairs per cycle.
+     - medium
+     - Open, see the plan's section Sizing.
+     - bench ``balanced``
+   * - S4
+     - A core reset shorter than the APB handshake let a uniform write reported as failed take effect afterwards.
+     - high
+     - Minimum reset lengths are specified. The ``pclk`` side sees a core reset at once, and the ``clk`` side ignores a request after reset until it has seen it low.
+     - bench ``reset_core`` (uniform write across a short core reset)

@@ -1,0 +1,164 @@
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/pins.tcl
+
+read_physical
+read_views
+read_verilog $::env(NETLIST)
+link_design $design
+set_dont_use $dont_use_cells
+read_constraints
+set block [ord::get_db_block]
+suppress_message PPL 70
+
+# outline
+# four partitions in one row under the north edge, with 8 um channels between
+# them and at both ends and a 5 um strip above them for the port buffers
+set channel 8.0
+set strip 5.0
+set die_height 232.2
+set row_height 0.27
+set partitions [lsort [get_cells u_part*]]
+set part_master [[$block findInst [get_full_name [lindex $partitions 0]]] getMaster]
+set part_width [ord::dbu_to_microns [$part_master getWidth]]
+set part_height [ord::dbu_to_microns [$part_master getHeight]]
+set die_width [expr {4 * $part_width + 5 * $channel}]
+utl::report "floorplan: die [format %.2f $die_width] x $die_height um, partition $part_width x $part_height um"
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# rows keep 1.08 um from every edge, clear of the pins
+set pin_strip 1.08
+foreach row [$block getRows] {
+  set y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
+  if {$y < $pin_strip || $y + $row_height > $die_height - $pin_strip} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# partitions
+# placed on a 0.432 um grid in x and 0.192 um in y, so their pins and supply
+# straps fall on the top's tracks
+set part_y [expr {floor(($die_height - $strip - $part_height) / 0.192) * 0.192}]
+set part_x {}
+for {set p 0} {$p < 4} {incr p} {
+  set x [expr {round(($channel + $p * ($part_width + $channel)) / 0.432) * 0.432}]
+  place_macro -macro_name u_part$p -location [list $x $part_y] -orientation R0
+  lappend part_x $x
+}
+
+# uniform macros
+# at the centre under the partition row, pins facing each other across the
+# scheduler, 12 um below the partitions for the command and broadcast buses
+set sram_gap 24.0
+set sram_width 16.72
+set sram_height 42.0
+set centre [expr {$die_width / 2.0}]
+set sram_y [expr {floor(($part_y - 12.0 - $sram_height) / 0.192) * 0.192}]
+place_macro -macro_name u_uniform/u_sram0/u_macro \
+  -location [list [expr {round(($centre - $sram_gap / 2.0 - $sram_width) / 0.432) * 0.432}] $sram_y] -orientation MY
+place_macro -macro_name u_uniform/u_sram1/u_macro \
+  -location [list [expr {round(($centre + $sram_gap / 2.0) / 0.432) * 0.432}] $sram_y] -orientation R0
+
+# keep-out around macros and partitions
+set halo 1.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [ord::microns_to_dbu $halo]
+    odb::dbBlockage_create $block \
+      [expr {max(0, [$box xMin] - $margin)}] [expr {max(0, [$box yMin] - $margin)}] \
+      [expr {[$box xMax] + $margin}] [expr {min([[$block getDieArea] yMax], [$box yMax] + $margin)}]
+  }
+}
+
+# north pins
+# each port straight above the partition pin that it feeds, on the same layer
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set placed {}
+set control {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![regexp {^(opd_|wb_)} $name]} {
+    continue
+  }
+  set net [$port getNet]
+  set targets {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[string match u_part* [[$iterm getInst] getName]]} {
+        lappend targets $iterm
+      }
+    }
+  }
+  if {[llength $targets] != 1} {
+    lappend control $name
+    continue
+  }
+  set iterm [lindex $targets 0]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] inst_x inst_y
+  set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+  set box [lindex [$mpin getGeometry] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [ord::dbu_to_microns [expr {$inst_x + ([$box xMin] + [$box xMax]) / 2}]]
+  set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
+  place_pin -pin_name $name -layer $layer -location [list $x $die_top] -pin_size [list $width 0.2] -force_to_die_boundary
+  lappend placed $name
+}
+
+# operand and result control at the centre channel, load return on M7 spread
+# over the partitions so the bus crosses them straight north
+set centre_channel [expr {[lindex $part_x 2] - $channel}]
+place_edge_pins $control [expr {$centre_channel + $halo}] [expr {[lindex $part_x 2] - $halo}] north {M5 M3}
+set load_out [concat [bus_bits ldret_out_valid] [bus_bits ldret_out_data]]
+set row_west [lindex $part_x 0]
+set row_east [expr {[lindex $part_x 3] + $part_width}]
+place_edge_pins $load_out $row_west $row_east north {M7}
+
+# west pins, issue and APB beside their logic below the partition row
+set west [concat [bus_bits iss_valid] [bus_bits iss_ready] [bus_bits iss_pair] \
+  pclk presetn [bus_bits apb_sel] [bus_bits apb_enable] [bus_bits apb_write] [bus_bits apb_addr] \
+  [bus_bits apb_wdata] [bus_bits apb_rdata] [bus_bits apb_ready] [bus_bits apb_slverr]]
+set west_top [expr {$part_y - 4.0}]
+set step [expr {($west_top - 4.0) / [llength $west]}]
+set index 0
+foreach name $west {
+  set layer [lindex {M4 M6} [expr {$index % 2}]]
+  set pitch [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
+  set y [expr {$west_top - ($index + 0.5) * $step}]
+  set y [expr {$pitch / 4.0 + round(($y - $pitch / 4.0) / $pitch) * $pitch}]
+  set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
+  place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size [list 0.2 $width] -force_to_die_boundary
+  incr index
+}
+
+# south pins
+# the clock and reset at the centre with the scan ports, load return spread
+# under the partition columns
+set south_centre [concat [bus_bits scan_en] [bus_bits scan_in] clk rst_n [bus_bits scan_out]]
+place_edge_pins $south_centre [expr {$centre - 10.0}] [expr {$centre + 10.0}] south {M5 M3}
+set load_in [concat [bus_bits ldret_in_valid] [bus_bits ldret_in_data]]
+place_edge_pins $load_in $row_west $row_east south {M5 M3}
+
+set total [expr {[llength $placed] + [llength $control] + [llength $load_out] + [llength $west] + [llength $south_centre] + [llength $load_in]}]
+if {$total != [llength [$block getBTerms]]} {
+  utl::error FLW 12 "$total pins placed of [llength [$block getBTerms]]"
+}
+
+# taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+source [file dirname [info script]]/top_pdn.tcl
+
+swap_scan_flops $block
+global_connect
+
+write_stage 2_floorplan
+source [file dirname [info script]]/report.tcl
+report_stage 2_floorplan
