@@ -278,7 +278,118 @@ of core reset.
 The load-return stations have no reset. Their data registers are clock-gated
 by the valid bit, and the valid bits are plain flops.
 
+Timing budget
+-------------
+
+Timing is signed at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation on cells and nets, 30 ps setup and 8 ps hold uncertainty, and hold
+also at the fast corner. Of the 1,000 ps cycle, a path between two scan flops
+loses 30 ps to uncertainty, about 110 ps to the flop's clock-to-output, about
+35 ps to its setup and about 65 ps to the late and early derates on the data
+and clock paths. That leaves about 760 ps for logic and wire, and every
+budget below is written from that figure. The register file macro's
+clock-to-output is 218 ps in its only (typical) view, 240 ps with the 10%
+derate that a typical-only view carries. ASAP7's M7 has about 12.5 ohm and
+0.15 fF per um, so a buffered 350 um run costs roughly 150 ps.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every path across the partition boundary is a single register-to-register hop
+(or macro to register). The top's share is its register's clock-to-output
+and the wire across the top, the partition's share is the rest of 760 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Dir
+     - Delay (ps)
+     - Derivation
+   * - ``rd_*``, ``disp_*``, ``wr_*``, ``hold_*``, ``rst_n``
+     - in
+     - 410
+     - top register at the centre (110) and up to about 350 um of M7 (300)
+   * - ``uni_*``
+     - in
+     - 490
+     - uniform macro clock-to-output with derate (240) and 250 ps of wire
+   * - ``xchg_ret_*``
+     - in
+     - 410
+     - top exchange output register (110) and 300 ps of wire
+   * - ``wb_valid``, ``wb_mask``, ``wb_data``
+     - in
+     - 540
+     - the top port's 500 ps and about 40 ps through the strip's port buffer
+   * - ``opd_data``
+     - out
+     - 390
+     - the top port's 350 ps and about 40 ps through the strip's port buffer
+   * - ``xchg_out_data``
+     - out
+     - 350
+     - about 300 ps of wire to the exchange input register and its setup
+
+The partition's timing views for the top are written from its placed or
+routed database, one session per corner, from constraints without a driving
+cell on the inputs, so that each view keeps its own clock-to-output.
+
 Floorplan
 ---------
 
-Section to be completed from the first synthesis.
+The partition is 135 um wide. Its eight register file macros (8.36 x 33.6 um)
+stand in one row flush with the south edge. The two macros of a bank face each
+other across a 14 um bank channel that holds the bank's read command and
+write data registers, the west one mirrored so that both pin edges face the
+channel, and neighbouring banks stand back to back. The row is 4 x (2 x 8.36
++ 14) = 122.9 um wide and is centred. The collector entries, crossbar,
+swizzle and output registers fill the area between the macro row and the
+north edge, and the output and result registers line the north edge. The
+partition's height follows from its measured cell area at 48% utilization
+(cells and macros over the core).
+
+Partition pins for ``opd_`` and ``wb_`` (1,034) lie on the north edge on M5
+and M3, in the same x order as the top ports above them. Commands, uniform
+broadcast, exchange, dispatch, write, reset and scan pins lie on the south
+edge inside the bank channels, and the clock pin in bank 1's channel, because
+the south centre falls on the backs of two macros.
+
+The top is about 580 x 232 um (2.5:1). The four partitions sit in one row
+along the north edge with 8 um channels between them and at both ends
+(4 x 135 + 5 x 8 = 580 um). A strip of about 5 um between the partitions and
+the north die edge holds the top's port buffers for ``opd_``, ``wb_`` and
+``ldret_out_``, and the top ports lie in the same x order as the partition
+pins so that each connection runs straight north. Below the row, the bank
+scheduler, write-back selection, exchange and the two uniform macros stand at
+the centre, so that every partition is at most about 350 um away. Issue and
+APB logic stand at the west edge beside their ports. Load-return station 1
+lines the south edge and station 2 stands just south of the partition row,
+from where the bus crosses the partitions on M7 to the north strip.
+
+Partitions route up to M6 and have their supply pins on M6. The top routes up
+to M7 and crosses the partitions on M7 only.
+
+Power grid
+----------
+
+The partition grid has M1 rails and M5 and M6 straps. The top grid has rails,
+M5 and M6 straps outside the partitions, M7 straps over everything that join
+the partitions' M6, and an M8 and M9 mesh fed on 16 um strap segments at a
+50 um pitch, which stand in for the core grid's bumps. For the static drop,
+each ``fakeregfile_128x64`` counts 1.5 mW and each ``fakeram_256x64`` 2 mW.
+The limit of 2.5% per rail is shared as 0.5% inside a partition and 2.0% at
+the top, because the two levels' drops add.
+
+Clock and scan
+--------------
+
+``clk`` enters at the south centre. The top's tree balances its registers,
+its two macros and the four partition clock pins against the insertion delay
+that the partition's timing view states. Wide data registers (collector
+entries, output registers, uniform stations, exchange, load-return data) are
+clock-gated through ``oc_clock_gate`` with ``scan_en`` as the test enable.
+
+Flops become scan flops after floorplan and are stitched by location after
+global placement, at most 1,000 flops a chain. A partition has 8 chains and
+the top 6 of its own. Reset synchronizer flops stay out of the chains.
