@@ -8,7 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # scan_en is held high for the whole shift, which selects scan_in on every scan flop and the test
-# enable on every clock gate
+# enable on every clock gate. Note that OpenSTA with the kit's ICG view then passes no rising edge
+# through the gates, so a plain session reports the gated registers as unconstrained.
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] khiva_oc.common.sdc]

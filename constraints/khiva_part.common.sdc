@@ -19,19 +19,20 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-# commands and reset from the top centre, 110 ps clock-to-output and up to 350 um of M7
+# commands and reset from the top centre, 110 ps clock-to-output and 250 ps for up to 350 um of
+# buffered M7 and the fan-out to four partitions
 set commands [get_ports {rd_* disp_* wr_* hold_* rst_n}]
-set_input_delay {*}$core_clock -max 410 $commands
+set_input_delay {*}$core_clock -max 360 $commands
 set_input_delay {*}$core_clock -min 0 $commands
 
-# uniform broadcast, 240 ps derated macro clock-to-output and 250 ps of wire
-set_input_delay {*}$core_clock -max 490 [get_ports uni_*]
+# uniform broadcast, 240 ps derated macro clock-to-output and 200 ps of wire
+set_input_delay {*}$core_clock -max 440 [get_ports uni_*]
 set_input_delay {*}$core_clock -min 0 [get_ports uni_*]
 
-# exchange, 110 ps clock-to-output and 300 ps of wire in, 300 ps of wire and setup out
-set_input_delay {*}$core_clock -max 410 [get_ports xchg_ret_*]
+# exchange, 110 ps clock-to-output and 250 ps of wire in, 250 ps of wire and 50 ps of setup out
+set_input_delay {*}$core_clock -max 360 [get_ports xchg_ret_*]
 set_input_delay {*}$core_clock -min 0 [get_ports xchg_ret_*]
-set_output_delay {*}$core_clock -max 350 [get_ports xchg_out_data*]
+set_output_delay {*}$core_clock -max 300 [get_ports xchg_out_data*]
 set_output_delay {*}$core_clock -min 0 [get_ports xchg_out_data*]
 
 # north edge, the top port budgets and about 40 ps through the strip's port buffers

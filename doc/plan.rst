@@ -308,16 +308,16 @@ and the wire across the top, the partition's share is the rest of 760 ps.
      - Derivation
    * - ``rd_*``, ``disp_*``, ``wr_*``, ``hold_*``, ``rst_n``
      - in
-     - 410
-     - top register at the centre (110) and up to about 350 um of M7 (300)
+     - 360
+     - top register at the centre (110), up to 350 um of buffered M7 (150) and the fan-out to four partitions (100)
    * - ``uni_*``
      - in
-     - 490
-     - uniform macro clock-to-output with derate (240) and 250 ps of wire
+     - 440
+     - uniform macro clock-to-output with derate (240) and 200 ps of wire
    * - ``xchg_ret_*``
      - in
-     - 410
-     - top exchange output register (110) and 300 ps of wire
+     - 360
+     - top exchange output register (110) and 250 ps of wire
    * - ``wb_valid``, ``wb_mask``, ``wb_data``
      - in
      - 540
@@ -328,8 +328,8 @@ and the wire across the top, the partition's share is the rest of 760 ps.
      - the top port's 350 ps and about 40 ps through the strip's port buffer
    * - ``xchg_out_data``
      - out
-     - 350
-     - about 300 ps of wire to the exchange input register and its setup
+     - 300
+     - 250 ps of wire to the exchange input register and 50 ps for its setup
 
 The partition's timing views for the top are written from its placed or
 routed database, one session per corner, from constraints without a driving

@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
-# taps, end caps and fill are left out, as in the plan's figure
+# taps, end caps and fill are left out of the cell area
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -64,7 +64,7 @@ set utilization [expr {100.0 * $cell_area / $core_area}]
 if {$partition} {
   set target 48.0
   set tolerance 4.0
-  puts [format "utilization %.1f%% of %.0f um2 (plan %.0f%% +- %.0f)" $utilization $core_area $target $tolerance]
+  puts [format "utilization %.1f%% of %.0f um2 (target %.0f%% +- %.0f)" $utilization $core_area $target $tolerance]
   if {abs($utilization - $target) > $tolerance} {
     fail [format "utilization %.1f%% is outside %.0f%% +- %.0f points" $utilization $target $tolerance]
   }
@@ -79,7 +79,7 @@ if {$partition} {
   set channel_min 13.0
   set channel_max 15.0
   if {[llength $macros] != 8} {
-    fail "[llength $macros] macros, the plan has 8"
+    fail "[llength $macros] macros, expected 8"
   }
   set row {}
   foreach inst $macros {
