@@ -33,6 +33,8 @@
    "rtl/oc_sync.sv",
    "rtl/oc_reset_sync.sv",
    "rtl/oc_issue.sv",
+   "rtl/oc_ring_arbiter.sv",
+   "rtl/oc_ring_carry.sv",
    "rtl/oc_bank_sched.sv",
    "rtl/oc_uniform.sv",
    "rtl/oc_exchange.sv",

@@ -511,7 +511,9 @@ can be accepted at edge 6. When ``rst_n`` rises within the setup window of a
 
 An APB access to a ``clk`` register while ``CORE_READY`` is 0 completes with
 ``apb_slverr``. An access that is under way when ``rst_n`` falls completes
-with ``apb_slverr`` and has no effect. ``CORE_READY`` falls as soon as
+with ``apb_slverr``. If it was a write to ``ERROR`` or ``UNIFORM_WRITE`` that
+the ``clk`` domain had already performed, the write stands. Otherwise it has
+no effect. ``CORE_READY`` falls as soon as
 ``rst_n`` falls, and rises within four ``pclk`` cycles after the ``clk``
 domain has left reset. After a core reset, the ``clk`` domain ignores an APB
 request until it has seen the request line low, so an access that was

@@ -270,7 +270,9 @@ request and acknowledge handshake through two-flop synchronizers. Address and
 data are held stable while the request is high. The ``pclk`` side sees a core
 reset at once through a synchronizer whose flops ``rst_n`` clears
 asynchronously, and sees the ``clk`` domain ready again only after a ready
-flag from that domain has crossed. After its reset, the ``clk`` side ignores
+flag from that domain has crossed. The flag crosses through a reset
+synchronizer that the flag itself clears, because a 2 ns core reset leaves it
+low for less than one ``pclk`` period. After its reset, the ``clk`` side ignores
 the request until it has seen it low. Together these make an access that the
 ``pclk`` side reported as failed impossible to perform later, for any length
 of core reset.

@@ -1,7 +1,7 @@
 package oc_pkg;
 
   // sizing
-  parameter int COLLECTOR_ENTRIES = 4;
+  parameter int COLLECTOR_ENTRIES = 5;
   parameter int ENTRY_W = (COLLECTOR_ENTRIES > 4) ? 3 : 2;
 
   // lanes and sources
