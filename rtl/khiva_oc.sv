@@ -255,6 +255,8 @@ module khiva_oc
   logic [BANKS-1:0]            hold_select;
   logic                        overrun;
 
+  // the partitions take wb_valid as it is, because it only enables their data
+  // registers and the gated copy here decides what is written
   assign result_valid = wb_valid & {SLOTS{core_sync_n}};
 
   oc_wb_select u_wb_select (
@@ -378,7 +380,7 @@ module khiva_oc
     .wr_select       (wr_select),
     .hold_load       (hold_load),
     .hold_select     (hold_select),
-    .wb_valid        (result_valid),
+    .wb_valid        (wb_valid),
     .wb_mask         (part_wb_mask[0]),
     .wb_data         (part_wb_data[0]),
     .opd_data        (part_opd_data[0])
@@ -414,7 +416,7 @@ module khiva_oc
     .wr_select       (wr_select),
     .hold_load       (hold_load),
     .hold_select     (hold_select),
-    .wb_valid        (result_valid),
+    .wb_valid        (wb_valid),
     .wb_mask         (part_wb_mask[1]),
     .wb_data         (part_wb_data[1]),
     .opd_data        (part_opd_data[1])
@@ -450,7 +452,7 @@ module khiva_oc
     .wr_select       (wr_select),
     .hold_load       (hold_load),
     .hold_select     (hold_select),
-    .wb_valid        (result_valid),
+    .wb_valid        (wb_valid),
     .wb_mask         (part_wb_mask[2]),
     .wb_data         (part_wb_data[2]),
     .opd_data        (part_opd_data[2])
@@ -486,7 +488,7 @@ module khiva_oc
     .wr_select       (wr_select),
     .hold_load       (hold_load),
     .hold_select     (hold_select),
-    .wb_valid        (result_valid),
+    .wb_valid        (wb_valid),
     .wb_mask         (part_wb_mask[3]),
     .wb_data         (part_wb_data[3]),
     .opd_data        (part_opd_data[3])

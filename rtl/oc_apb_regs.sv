@@ -150,6 +150,7 @@ module oc_apb_regs
   logic        command_write;
   logic        command_clear;
   logic [31:0] response;
+  logic        done_read;
 
   assign access = apb_sel & apb_enable & ~done & ~req;
 
@@ -157,6 +158,7 @@ module oc_apb_regs
     if (!prst_n) begin
       req <= 1'b0;
       done <= 1'b0;
+      done_read <= 1'b0;
       done_error <= 1'b0;
       done_core <= 1'b0;
       uniform_address <= '0;
@@ -166,6 +168,7 @@ module oc_apb_regs
       done <= 1'b0;
       if (access & ~handshake) begin
         done <= 1'b1;
+        done_read <= ~apb_write;
         done_error <= access_error;
         done_core <= core_register;
         if (apb_write & ~access_error) begin
@@ -182,6 +185,7 @@ module oc_apb_regs
       end else if (access & ~ack_sync) begin
         // the previous handshake has ended, start this one
         req <= 1'b1;
+        done_read <= ~apb_write;
       end else if (req & ~core_ready) begin
         req <= 1'b0;
         done <= 1'b1;
@@ -215,7 +219,9 @@ module oc_apb_regs
   assign failed = done_error | (done_core & ~core_ready);
   assign apb_ready = done & prst_n;
   assign apb_slverr = apb_ready & failed;
-  assign apb_rdata = (apb_ready & ~apb_write & ~failed) ? done_data : 32'd0;
+  // read data comes from flops alone, because the port budgets leave no time
+  // for a path from an APB input to an APB output
+  assign apb_rdata = (apb_ready & done_read & ~failed) ? done_data : 32'd0;
 
   // clk side
   logic        armed;
