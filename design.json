@@ -61,7 +61,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload +seed=1"
+   "+test=workload +seed=1",
+   "+test=balanced +seed=2",
+   "+test=conflict +seed=3",
+   "+test=shuffle +seed=4",
+   "+test=uniform +seed=5",
+   "+test=writeback +seed=6",
+   "+test=apb +seed=7",
+   "+test=reset_core +seed=8",
+   "+test=reset_apb +seed=9",
+   "+test=reset_cross +seed=10",
+   "+test=ldret +seed=11",
+   "+test=mixed +seed=12"
   ]
  },
  "spec": "doc/interface.rst",
