@@ -86,7 +86,7 @@ Second review
      - After a bank conflict, shuffled sources of two younger pairs were granted in the same cycle in different banks and met at the one-source exchange input.
      - high
      - The exchange is granted like a bank, one shuffled source per cycle, oldest first. Other shuffled sources are not eligible in that cycle.
-     - bench ``shuffle`` (the collision case), grant assertion in ``oc_bank_sched``
+     - bench ``shuffle`` (the collision case, reached 40 times), grant assertion in ``oc_bank_sched``
    * - S2
      - Pairs spaced by the issue side left bunched after an older pair's conflict, and a fixed-latency ALU returned eight bank 0 results in four cycles.
      - high
@@ -95,8 +95,8 @@ Second review
    * - S3
      - Pairs alternating between banks {0,0,1,1} and {2,2,3,3} hold each entry five cycles, so four entries give 0.8 pairs per cycle.
      - medium
-     - Open, see the plan's section Sizing.
-     - bench ``balanced``
+     - Five collector entries, the smallest count that covers the five-cycle lifetime (the plan, section Sizing).
+     - bench ``balanced`` (1,000 pairs per 1,000 cycles, 800 with four entries)
    * - S4
      - A core reset shorter than the APB handshake let a uniform write reported as failed take effect afterwards.
      - high

@@ -395,3 +395,51 @@ clock-gated through ``oc_clock_gate`` with ``scan_en`` as the test enable.
 Flops become scan flops after floorplan and are stitched by location after
 global placement, at most 1,000 flops a chain. A partition has 8 chains and
 the top 6 of its own. Reset synchronizer flops stay out of the chains.
+
+Sizing
+------
+
+``COLLECTOR_ENTRIES`` is the parameter that moves the partition's size most.
+The table gives the partition's synthesized cells and area (cells and macros)
+for each accepted value, from the flow's synthesis script on the RTL of
+commit f387b90. The eight macros account for 2,201 um2 of each area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Cells
+     - Area (um2)
+     - Step (cells)
+     - Throughput
+   * - 3
+     - 26,597
+     - 5,740
+     -
+     - 750 pairs per 1,000 cycles, by the entry lifetime of 4 cycles
+   * - 4
+     - 31,524
+     - 6,385
+     - +4,927
+     - 1,000 in the workload run, 800 in the balanced run
+   * - 5
+     - 37,555
+     - 7,130
+     - +6,031
+     - 1,000 in both
+   * - 6
+     - 38,077
+     - 7,610
+     - +522
+     - 1,000 in both
+
+Each entry adds 768 storage flops with their clock gates and a crossbar leg
+from the four banks, the two uniform stations and the exchange return into
+each of its six sources. Pairs that read two sources from each of two banks
+hold their entry five cycles (A1 to A6), so one pair per cycle needs five
+entries. Five is the smallest value that keeps the throughput target for
+such traffic, and therefore the value nearest the 24,000-cell estimate that
+keeps it. The estimate itself is not met: the crossbar alone is about 19,000
+cells at five entries. The step from 5 to 6 entries moves few cells because
+synthesis maps the wider entry decode into larger cells (area still grows by
+480 um2).

@@ -17,3 +17,8 @@ sdc = ["constraints/khiva_part.shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# the top's uniform memory, simulated only where the top's bench runs the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]

@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one run of the flow. Placed timing is at the slow corner with
+ideal clocks, 5% derates, 30 ps setup uncertainty, scan flops and clock gates
+in, and wire parasitics estimated from placement. Hold is at the fast corner
+before the clock tree. Overflow and DRC count are not available before global
+routing. Area is the standard-cell area in the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Utilization
+   * - P1
+     - khiva_part
+     - 02174ef RTL, 87d67be budgets
+     - detailed placement
+     - -55.2
+     - -10,096
+     - -28.5
+     - not run
+     - not run
+     - 37,750
+     - 51.8%
+   * - P2
+     - khiva_part
+     - c2dc1b2
+     - detailed placement
+     - +12.5
+     - 0
+     - -28.5
+     - not run
+     - not run
+     - 37,770
+     - 51.9%
+   * - T1
+     - khiva_oc
+     - f2c4fc9 top RTL with 4 entries
+     - detailed placement
+     - -582.4
+     - -18,783
+     - see T1 record
+     - not run
+     - not run
+     - 33,231
+     - 46.3%
+   * - P3
+     - khiva_part
+     - f387b90
+     - detailed placement
+     - -169.3
+     - -169.3
+     - -28.5
+     - not run
+     - not run
+     - 44,343
+     - 51.8%
+   * - T2
+     - khiva_oc
+     - f387b90
+     - detailed placement
+     - +11.8
+     - 0
+     - +5.8
+     - not run
+     - not run
+     - 34,144
+     - 51.4%
+
+The records below give the reports' own lines, the cause and the fix.
+
+.. toctree::
+
+   p1_partition_budgets
+   t1_top_apb_and_result_valid
+   p3_partition_five_entries
