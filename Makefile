@@ -25,7 +25,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
-.PHONY: place part-place top-place part-gpl part-abstract synth clean-part clean-top FORCE
+.PHONY: place part-place top-place part-gpl part-abstract synth top-synth clean-part clean-top FORCE
 
 place: part-place top-place
 part-gpl: $(PART)/3_gpl.odb
@@ -33,6 +33,7 @@ part-place: $(PART)/6_dpl.odb part-abstract
 part-abstract: $(PART)/abstract/khiva_part.lef
 top-place: $(TOP)/6_dpl.odb
 synth: $(PART)/1_synth.v $(TOP)/1_synth.v
+top-synth: $(TOP)/1_synth.v
 
 # stage inputs by content
 # a stage reruns when the hash of its inputs changes, never for a file date,

@@ -63,11 +63,18 @@ proc read_constraints {{scan_enable_free 1}} {
   }
 
   # scan_en changes only while shifting, when every clock runs at 10 ns, so
-  # its paths get ten cycles here; the sign-off modes time it as it is
+  # its paths get a 10 ns setup window here at each capturing clock; the
+  # sign-off modes time it as it is
   if {$scan_enable_free} {
     set enable [get_ports scan_en]
-    set_multicycle_path -setup 10 -from $enable
-    set_multicycle_path -hold 9 -from $enable
+    foreach clock [all_clocks] {
+      set period [get_property $clock period]
+      set cycles [expr {max(1, int(round(10000.0 / $period)))}]
+      if {$cycles > 1} {
+        set_multicycle_path -setup -end $cycles -from $enable -to $clock
+        set_multicycle_path -hold -end [expr {$cycles - 1}] -from $enable -to $clock
+      }
+    }
   }
 }
 

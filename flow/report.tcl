@@ -65,12 +65,11 @@ proc report_stage {stage} {
 
   report_units $stage
 
-  set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
   set hidden {}
   foreach control {Nets/Power Nets/Ground} {
     lappend hidden -display_option [list $control false]
   }
-  if {[catch {save_image -resolution [expr {$width / 1600.0}] {*}$hidden $out_dir/images/$stage.png} message]} {
+  if {[catch {save_image -resolution 0.1 {*}$hidden $out_dir/images/$stage.png} message]} {
     utl::warn FLW 20 "no layout picture: $message"
   }
 }

@@ -1,7 +1,3 @@
-# worst setup paths of a placed database, grouped by the units at both ends
-# usage: DESIGN=khiva_part OUT_DIR=build/khiva_part IN_DB=... SDC_FILE=... THREADS=8 \
-#   openroad -no_init -exit scripts/flow_paths.tcl
-
 source [file dirname [info script]]/../flow/open.tcl
 
 open_database $::env(IN_DB)

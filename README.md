@@ -1,0 +1,85 @@
+# Khiva-OC
+
+Khiva-OC is the operand collector of a tile-based mobile GPU shader core, in
+ASAP7 at 1.0 GHz. It accepts a pair of decoded instructions per cycle, reads
+up to three 16-lane sources per instruction from a 32 KB banked vector
+register file and a 4 KB uniform register file, applies quad swizzles and
+cross-quad shuffles, and drives both instructions' operands north to the ALU
+lanes on a 3,072-bit bus. It writes two 512-bit results per cycle back into
+the register file and carries the L1 load-return bus from south to north in
+two cycles. The design is a top level, `khiva_oc`, and four copies of one
+hardened partition, `khiva_part`, each serving four lanes.
+
+![khiva_part after detailed placement (run P2)](runs/images/khiva_part_placed.png)
+
+The design is **not signed off**. Both levels have been placed; clock trees,
+routing, GDS and the full `signoff` runs have not been made yet.
+
+## Targets and results
+
+| Target | Limit | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Clock `clk` at SS, placed, khiva_part | 1.0 ns, WNS >= 0 | -169.3 ps (one path, +10.0 ps before legalization) | P3, f387b90 |
+| Clock `clk` at SS, placed, khiva_oc | 1.0 ns, WNS >= 0 | +11.8 ps | T2, f387b90 |
+| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, 3014ea9 |
+| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, 3014ea9 |
+| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, 3014ea9 |
+| Shuffled operands | at most 9 cycles | 8 | bench, all runs, 3014ea9 |
+| Write-back to readable | at most 4 cycles | 4 | bench, all runs, 3014ea9 |
+| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, 3014ea9 |
+| Partition utilization at floorplan | 48% | 48.5% | P3 |
+| SLVT share of cells | at most 28% | 11.1% partition, 4.1% top | P3, T2 |
+| Partition cells (synthesis) | lock plans 48,000 | 37,555 | f387b90 |
+| Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T2 |
+| Setup and hold at SS and FF with extracted parasitics | slack >= 0 | not run | |
+| Static IR drop | 0.5% partition, 2.0% top | not run | |
+| Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
+
+Latency figures are the largest seen in their runs, measured at the ports.
+The placed timing is at SS with ideal clocks, 5% derates, the uncertainties,
+scan flops and clock gates, and parasitics estimated from placement. Hold has
+not been judged after a clock tree.
+
+## Layout of the repository
+
+| Folder | Content |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL, one module per file; `oc_pkg.sv` holds the sizes |
+| `models/` | behavioural models of the two SRAM macros under their LEF pin names |
+| `tb/` | reference model and self-checking top-level bench |
+| `constraints/` | SDC per level and mode (`func`, `shift`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the floorplan check and the flow's path report |
+| `signoff/` | sign-off configurations and the locked limits |
+| `doc/` | the plan, the interface specification, the design review |
+| `runs/` | table of runs, run records, layout pictures |
+| `tests/cases/` | inputs that the project's own checks use |
+
+## Building
+
+`make place` builds both levels from the RTL to detailed placement under
+`build/` (synthesis, floorplan with macro and pin placement, power grid,
+scan insertion, global placement with scan stitching, repair, detailed
+placement, and the partition's LEF and Liberty views for the top). A stage
+reruns only when the content of its inputs changes. `THREADS` sets the thread
+count of every tool (default 8), and runs repeat exactly at a fixed count.
+
+## Tests
+
+The test command, which CI runs, is
+
+    bash .ci/run
+
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+partition's flow through global placement (which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), the floorplan check on the placed partition, and
+`signoff run --early` at both levels. It ends with a line `ci: N passed, N
+failed`.
+
+## Tools
+
+The project needs the tools installed on the chip machine image: `signoff`
+(the sign-off command, configured in `signoff/`), Yosys with `read_slang`,
+OpenROAD, Verilator, Icarus Verilog, KLayout and GNU make, and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
