@@ -117,3 +117,9 @@ clean-part:
 
 clean-top:
 	rm -rf $(TOP)
+
+# the layout pictures committed under runs/, reduced from the stage pictures
+.PHONY: pictures
+pictures: $(PART)/6_dpl.odb $(TOP)/6_dpl.odb
+	convert $(PART)/images/6_dpl.png -resize 640x -colors 64 runs/images/khiva_part_placed.png
+	convert $(TOP)/images/6_dpl.png -resize 900x -colors 64 runs/images/khiva_oc_placed.png

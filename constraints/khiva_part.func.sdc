@@ -15,7 +15,9 @@ if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
 
 source [file join [file dirname [info script]] khiva_part.common.sdc]
 
-# scan_in and scan_out carry no functional data. A zero external delay keeps them timed to clk
-# without giving them a budget.
-set_input_delay {*}$core_clock 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_clock 0 [get_ports scan_out*]
+# scan_in and scan_out carry no functional data; they get the issue ports' 400 ps so that
+# every path stays timed to clk
+set_input_delay {*}$core_clock -max 400 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core_clock -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

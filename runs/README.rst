@@ -76,6 +76,28 @@ routing. Area is the standard-cell area in the placed database.
      - not run
      - 34,144
      - 51.4%
+   * - P4
+     - khiva_part
+     - caaac42
+     - detailed placement
+     - +8.5
+     - 0
+     - -28.5
+     - not run
+     - not run
+     - 44,344
+     - 51.8%
+   * - T3
+     - khiva_oc
+     - caaac42
+     - detailed placement
+     - +3.8
+     - 0
+     - +5.7
+     - not run
+     - not run
+     - 34,142
+     - 51.4%
 
 The records below give the reports' own lines, the cause and the fix.
 
@@ -84,3 +106,5 @@ The records below give the reports' own lines, the cause and the fix.
    p1_partition_budgets
    t1_top_apb_and_result_valid
    p3_partition_five_entries
+
+Pictures of P4 and T3 after detailed placement are in ``images/``.

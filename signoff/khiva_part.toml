@@ -59,12 +59,12 @@ output_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# scan ports carry no functional data; in shift mode they get 3 ns of the 10 ns period
+# scan ports carry no functional data and get the issue ports' budget; in shift mode they get 3 ns of the 10 ns period
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -10,7 +10,7 @@ the register file and carries the L1 load-return bus from south to north in
 two cycles. The design is a top level, `khiva_oc`, and four copies of one
 hardened partition, `khiva_part`, each serving four lanes.
 
-![khiva_part after detailed placement (run P2)](runs/images/khiva_part_placed.png)
+![khiva_oc after detailed placement (run T3): the four partitions along the north edge, the uniform memories at the centre](runs/images/khiva_oc_placed.png)
 
 The design is **not signed off**. Both levels have been placed; clock trees,
 routing, GDS and the full `signoff` runs have not been made yet.
@@ -19,18 +19,18 @@ routing, GDS and the full `signoff` runs have not been made yet.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock `clk` at SS, placed, khiva_part | 1.0 ns, WNS >= 0 | -169.3 ps (one path, +10.0 ps before legalization) | P3, f387b90 |
-| Clock `clk` at SS, placed, khiva_oc | 1.0 ns, WNS >= 0 | +11.8 ps | T2, f387b90 |
+| Clock `clk` at SS, placed, khiva_part | 1.0 ns, WNS >= 0 | +8.5 ps | P4, caaac42 |
+| Clock `clk` at SS, placed, khiva_oc | 1.0 ns, WNS >= 0 | +3.8 ps | T3, caaac42 |
 | Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, 3014ea9 |
 | Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, 3014ea9 |
 | Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, 3014ea9 |
 | Shuffled operands | at most 9 cycles | 8 | bench, all runs, 3014ea9 |
 | Write-back to readable | at most 4 cycles | 4 | bench, all runs, 3014ea9 |
 | Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, 3014ea9 |
-| Partition utilization at floorplan | 48% | 48.5% | P3 |
-| SLVT share of cells | at most 28% | 11.1% partition, 4.1% top | P3, T2 |
+| Partition utilization at floorplan | 48% | 48.4% (135 x 117.7 um) | P4 |
+| SLVT share of cells | at most 28% | 11.1% partition, 4.0% top | P4, T3 |
 | Partition cells (synthesis) | lock plans 48,000 | 37,555 | f387b90 |
-| Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T2 |
+| Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Setup and hold at SS and FF with extracted parasitics | slack >= 0 | not run | |
 | Static IR drop | 0.5% partition, 2.0% top | not run | |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
