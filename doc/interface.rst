@@ -181,8 +181,13 @@ APB
 
 The protocol is the usual AMBA APB with wait states. An access completes at
 the rising edge of ``pclk`` in its access phase where ``apb_ready`` is high.
-Every access completes within 8 ``pclk`` cycles of its first access-phase
-cycle, unless ``presetn`` is asserted.
+An access that stays in the ``pclk`` domain completes in its second
+access-phase cycle (one wait state). Those are the accesses to ``pclk``
+registers, reads of ``UNIFORM_WRITE``, and accesses that fail without
+reaching the ``clk`` domain (no register at the address, a write to a
+read-only register, or a ``clk`` register while ``CORE_READY`` is 0). Every
+other access completes within 8 ``pclk`` cycles of its first access-phase
+cycle, unless ``presetn`` is asserted. ``apb_wdata`` is read only in a write.
 
 Load return
 ~~~~~~~~~~~
@@ -546,9 +551,9 @@ Outcomes where requests meet
      - Port 0 is written, port 1 waits one cycle.
    * - A third result for a bank whose queue is full
      - Dropped, ``ERROR.WB_OVERRUN`` set.
-   * - Two sources of one pair in one bank
+   * - Two sources of one pair in one bank, or in one uniform memory
      - Read in successive cycles, source order slot 0 sources 0 to 2 then slot 1 sources 0 to 2.
-   * - Sources of different pairs in one bank
+   * - Sources of different pairs in one bank, or in one uniform memory
      - The older pair's read goes first.
    * - Two shuffled sources waiting for the exchange
      - The older one goes first, the other waits a cycle.
