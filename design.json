@@ -79,7 +79,8 @@
  "model": "tb/oc_model.sv",
  "macros": [
   "fakeregfile_128x64",
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "khiva_part"
  ],
  "platform": "asap7",
  "flow": {
