@@ -527,8 +527,11 @@ reported as failed never takes effect later.
 APB reset (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``apb_ready`` falls as soon as ``presetn`` falls and stays low until the
-second rising edge of ``pclk`` after ``presetn`` rises. An access under way
+``apb_ready`` falls as soon as ``presetn`` falls. The ``pclk`` logic leaves
+reset at the second rising edge of ``pclk`` after ``presetn`` rises, and
+``apb_ready`` is low until then. An access whose setup phase is on the first
+rising edge after ``presetn`` rises therefore completes one cycle later than
+stated under APB, in its third access-phase cycle. An access under way
 when ``presetn`` falls is abandoned. If it was a write to ``ERROR`` or
 ``UNIFORM_WRITE``, the write takes effect or not: the order is free. After
 ``presetn`` rises, a new ``clk`` access starts only once the previous one has

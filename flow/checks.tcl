@@ -13,6 +13,18 @@ proc check_constraints {failures_var} {
       lappend failures "check_setup: $line"
     }
   }
+
+  # check_setup passes an output port that has no output delay, so each
+  # output needs a timed path of its own
+  set open {}
+  foreach port [all_outputs] {
+    if {[llength [find_timing_paths -to $port -path_delay max]] == 0} {
+      lappend open [get_full_name $port]
+    }
+  }
+  if {[llength $open] > 0} {
+    lappend failures "[llength $open] output ports without a timed path: [lrange $open 0 9]"
+  }
 }
 
 proc check_macros {failures_var} {

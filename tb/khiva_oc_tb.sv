@@ -113,6 +113,7 @@ module khiva_oc_tb;
     logic [7:0]        destination_warp;
     logic [9:0]        destination_number;
     int                label;
+    bit                scheduled;
   } offer_t;
 
   // a result planned relative to the acceptance edge of a labelled pair
@@ -134,6 +135,8 @@ module khiva_oc_tb;
     bit      conflict;
     bit      clean;
     bit      exact;
+    bit      scheduled;
+    bit      schedule_start;
   } pending_t;
 
   typedef struct {
@@ -244,6 +247,14 @@ module khiva_oc_tb;
   logic [511:0] ldret_last_data;
   longint ldret_beats;
 
+  // read schedule of directed pairs, banks 0 to 3 then uniform memories 0 and 1
+  longint resource_free [6];
+  longint schedule_last;
+  int write_slot_memory;
+  bit write_slot_used;
+  int scheduled_pairs;
+  longint scheduled_accepts [$];
+
   // latency figures
   int read_latency_max;
   int shuffle_latency_max;
@@ -267,6 +278,8 @@ module khiva_oc_tb;
   logic [31:0] uniform_high_register;
   interval_t uniform_accesses [$];
   int apb_max_cycles;
+  int local_checked;
+  int setup_after_release;
 
   function automatic void fail(string message);
     $display("BENCH FAIL %s (edge %0d, time %0.3f ns)", message, edge_number, $realtime);
@@ -382,6 +395,7 @@ module khiva_oc_tb;
     result.destination_warp = '0;
     result.destination_number = '0;
     result.label = 0;
+    result.scheduled = 0;
     return result;
   endfunction
 
@@ -636,6 +650,10 @@ module khiva_oc_tb;
     entry.clean = !entry.conflict && !uniform_access_overlaps(entry.accept_time - 3.0 * period, NEVER);
     foreach (pending[i]) if (!pending[i].clean) entry.clean = 0;
     entry.exact = entry.clean && (e - last_empty_edge > 12);
+    entry.scheduled = offer.scheduled;
+    foreach (pending[i]) if (!pending[i].scheduled) entry.scheduled = 0;
+    entry.schedule_start = pending.size() == 0;
+    if (entry.scheduled) scheduled_accepts.push_back(e);
     accepted_total++;
     if (core_active_before) pair_count++;
     if (first_accept_edge < 0) first_accept_edge = e;
@@ -695,6 +713,62 @@ module khiva_oc_tb;
     end
   endfunction
 
+  // Delivery edge of a directed pair. Each bank and uniform memory serves one
+  // read per cycle, oldest pair first, from four edges after acceptance. A
+  // pair is delivered on the edge after its last read, and never before the
+  // edge after the pair ahead of it.
+  function automatic longint schedule_edge(pending_t entry, ref longint free [6], input longint last);
+    int reads [6] = '{default: 0};
+    longint ready = entry.accept_edge + 5;
+    for (int k = 0; k < 2; k++) begin
+      slot_t slot = slot_of(entry.offer.bits, k);
+      for (int s = 0; s < 3; s++) begin
+        source_t source = source_of(slot, s);
+        if (is_vector(slot, s)) reads[bank_of(slot.warp, source.number[4:0])]++;
+        if (is_uniform(slot, s)) reads[4 + int'(source.number[1])]++;
+      end
+    end
+    for (int r = 0; r < 6; r++) begin
+      longint start = entry.accept_edge + 4;
+      if (reads[r] == 0) continue;
+      if (free[r] > start) start = free[r];
+      free[r] = start + reads[r];
+      if (free[r] > ready) ready = free[r];
+    end
+    return (last + 1 > ready) ? last + 1 : ready;
+  endfunction
+
+  // An apb uniform write may take one cycle of its memory once while the slot is open.
+  function automatic void check_schedule(pending_t entry, longint d);
+    longint free [6];
+    longint expected;
+    if (entry.schedule_start) begin
+      foreach (resource_free[r]) resource_free[r] = -1;
+      schedule_last = -1;
+    end
+    free = resource_free;
+    expected = schedule_edge(entry, free, schedule_last);
+    if (d != expected && write_slot_memory >= 0 && !write_slot_used) begin
+      longint shifted [6] = resource_free;
+      longint later;
+      if (shifted[4 + write_slot_memory] < entry.accept_edge + 4)
+        shifted[4 + write_slot_memory] = entry.accept_edge + 4;
+      shifted[4 + write_slot_memory]++;
+      later = schedule_edge(entry, shifted, schedule_last);
+      if (d == later) begin
+        write_slot_used = 1;
+        free = shifted;
+        expected = later;
+      end
+    end
+    resource_free = free;
+    schedule_last = expected;
+    scheduled_pairs++;
+    if (d != expected)
+      fail($sformatf("directed pair accepted at edge %0d delivered at %0d, expected %0d", entry.accept_edge, d,
+                     expected));
+  endfunction
+
   function automatic void deliver_pair(longint d);
     pending_t entry = pending.pop_front();
     slot_t slots [2];
@@ -714,6 +788,7 @@ module khiva_oc_tb;
         fail($sformatf("opd_tag slot %0d is %h, expected %h", k, opd_tag[8*k +: 8], slots[k].tag));
       for (int s = 0; s < 3; s++) check_source(entry, d, k, s);
     end
+    if (entry.scheduled) check_schedule(entry, d);
 
     // Latency is measured only over pairs that have no conflict themselves,
     // follow no pair in flight that had one, and meet no uniform write.
@@ -920,10 +995,10 @@ module khiva_oc_tb;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input bit immediate, output int outcome, output logic [31:0] rdata,
-                            output realtime start_time, output realtime end_time);
-    int cycles = 0;
+                            output realtime start_time, output realtime end_time, output int cycles);
     int reset_mark;
     bit uniform = write && address[11:2] == ADDR_UNIFORM_WRITE[11:2];
+    cycles = 0;
     if (!immediate) @(pclk_drive);
     while (!presetn) @(pclk_drive);
     reset_mark = presetn_fall_count;
@@ -931,10 +1006,11 @@ module khiva_oc_tb;
     apb_enable = 0;
     apb_write = write;
     apb_addr = address;
-    apb_wdata = wdata;
+    apb_wdata = write ? wdata : $urandom;
     rdata = '0;
     @(pclk_sample);
     start_time = $realtime + 0.1 * pclk_period;
+    setup_after_release = pclk_edges_since_release + 1;
     if (uniform) uniform_accesses.push_back('{start_time: start_time, end_time: NEVER});
     @(pclk_drive);
     if (presetn_fall_count == reset_mark) apb_enable = 1;
@@ -1034,8 +1110,10 @@ module khiva_oc_tb;
     logic [31:0] held_low = uniform_low_register;
     logic [31:0] held_high = uniform_high_register;
     int unsigned uniform_id = 0;
+    int cycles;
+    bit local_access;
     fork
-      apb_access(write, address, wdata, immediate, outcome, rdata, start_time, end_time);
+      apb_access(write, address, wdata, immediate, outcome, rdata, start_time, end_time, cycles);
       if (write && offset == ADDR_UNIFORM_WRITE) begin
         @(pclk_sample);
         uniform_id = model.uniform_write_start($realtime + 0.1 * pclk_period, held_address,
@@ -1062,6 +1140,22 @@ module khiva_oc_tb;
     if (outcome == APB_ABANDONED) begin
       if (write && offset == ADDR_ERROR && wdata[0]) error_unknown = 1;
       return;
+    end
+
+    // accesses that stay in the pclk domain have exactly one wait state
+    local_access = !mapped || (write && read_only) || !core_register || (!write && offset == ADDR_UNIFORM_WRITE);
+    if (!local_access) begin
+      core_ready_range(start_time, start_time + pclk_period, can_low, can_high, fell);
+      local_access = !can_high;
+    end
+    // an access set up on the first edge after presetn rose waits one more
+    // cycle, until the pclk logic leaves reset on the second edge
+    if (local_access) begin
+      int expected_cycles = (setup_after_release == 1) ? 3 : 2;
+      local_checked++;
+      if (cycles != expected_cycles)
+        fail($sformatf("%s of %h completed in access-phase cycle %0d, expected %0d (setup on pclk edge %0d after presetn rose)",
+                       write ? "write" : "read", address, cycles, expected_cycles, setup_after_release));
     end
     if (!mapped || (write && read_only)) begin
       if (outcome != APB_SLVERR)
@@ -1434,8 +1528,9 @@ module khiva_oc_tb;
       $display("FIGURE writeback_latency_cycles %0d", latency);
       if (latency > 4) fail($sformatf("write-back latency %0d over the limit of 4", latency));
     end
-    $display("run %s: %0d pairs, %0d results, %0d load beats, %0d apb cycles at most",
-             test_name, accepted_total, results_sent, ldret_beats, apb_max_cycles);
+    $display("run %s: %0d pairs, %0d results, %0d load beats, %0d apb cycles at most, %0d pclk-domain accesses timed",
+             test_name, accepted_total, results_sent, ldret_beats, apb_max_cycles, local_checked);
+    if (local_checked == 0) fail("no pclk-domain access timed");
     if (error_count == 0) $display("BENCH PASS");
     $finish;
   endtask
@@ -1496,6 +1591,34 @@ module khiva_oc_tb;
     finish_run();
   endtask
 
+  // Pairs back to back whose reads all fall in one bank (resource 0 to 3) or
+  // one uniform memory (4 or 5), from one to four reads each.
+  task automatic contention_burst(int resource);
+    int count = 2 + random_below(5);
+    for (int i = 0; i < count; i++) begin
+      slot_t slots [2];
+      offer_t item;
+      int places [$] = '{0, 1, 2, 3, 4, 5};
+      int reads = 1 + random_below(4);
+      shuffle_list(places);
+      for (int k = 0; k < 2; k++) begin
+        slots[k] = blank_slot(1);
+        if (resource >= 4) slots[k].warp = 4'(random_below(uniform_warps));
+        for (int s = 0; s < 3; s++) set_source(slots[k], s, empty_source());
+      end
+      for (int j = 0; j < reads; j++) begin
+        int k = places[j] / 3;
+        set_source(slots[k], places[j] % 3, (resource < 4) ? vector_source(slots[k].warp, resource)
+                                                           : uniform_source(slots[k].warp, resource - 4));
+      end
+      for (int k = 0; k < 2; k++) add_idle_shuffle(slots[k]);
+      item = plain_offer({slots[1], slots[0]});
+      item.scheduled = 1;
+      offer_queue.push_back(item);
+    end
+    wait_idle();
+  endtask
+
   task automatic test_conflict();
     start_run();
     fork
@@ -1508,6 +1631,11 @@ module khiva_oc_tb;
     wait_idle();
     start_traffic(TRAFFIC_CONFLICT, 600, 0, 0, 15);
     wait_idle();
+
+    // exact delivery under contention, mostly in uniform memory 1
+    for (int i = 0; i < 160; i++) contention_burst((i % 10 < 5) ? 5 : (i % 10 < 7) ? 4 : random_below(4));
+    $display("directed contention: %0d pairs delivered on schedule", scheduled_pairs);
+    if (scheduled_pairs < 400) fail("too few directed pairs");
     finish_run();
   endtask
 
@@ -1575,9 +1703,53 @@ module khiva_oc_tb;
     finish_run();
   endtask
 
+  // A uniform write to a memory that a stream of pairs reads every cycle must
+  // delay the stream by exactly one cycle.
+  task automatic uniform_write_stream(int memory, output bit covered);
+    logic [3:0] warp = 4'(random_below(uniform_warps));
+    logic [3:0] word = 4'((int'(warp) * 5 + 3) % 16);
+    longint write_first;
+    longint write_last;
+    bit consecutive = 1;
+    write_register(ADDR_UNIFORM_ADDR, {23'h0, warp, word, 1'(memory)});
+    write_register(ADDR_UNIFORM_LOW, $urandom);
+    write_register(ADDR_UNIFORM_HIGH, $urandom);
+    wait_idle();
+    scheduled_accepts.delete();
+    for (int i = 0; i < 48; i++) begin
+      slot_t slots [2];
+      offer_t item;
+      int k = random_below(2);
+      slots[0] = blank_slot(1);
+      slots[1] = blank_slot(chance(70));
+      for (int j = 0; j < 2; j++)
+        for (int s = 0; s < 3; s++) set_source(slots[j], s, empty_source());
+      slots[k].valid = 1;
+      slots[k].warp = 4'(random_below(uniform_warps));
+      set_source(slots[k], random_below(3), uniform_source(slots[k].warp, memory));
+      item = plain_offer({slots[1], slots[0]});
+      item.scheduled = 1;
+      offer_queue.push_back(item);
+    end
+    wait_edges(6 + random_below(4));
+    write_slot_memory = memory;
+    write_slot_used = 0;
+    write_first = edge_number;
+    write_register(ADDR_UNIFORM_WRITE, $urandom);
+    write_last = edge_number + 1;
+    wait_idle();
+    write_slot_memory = -1;
+    for (int i = 1; i < scheduled_accepts.size(); i++)
+      if (scheduled_accepts[i] != scheduled_accepts[i - 1] + 1) consecutive = 0;
+    covered = consecutive && scheduled_accepts.size() == 48 && scheduled_accepts[0] + 4 < write_first &&
+              scheduled_accepts[47] + 4 > write_last;
+    if (covered && !write_slot_used) fail("uniform write did not delay a stream that reads its memory every cycle");
+  endtask
+
   // uniform writes from APB must still get a memory cycle while every pair reads that memory
   task automatic test_uniform();
     bit reading = 1;
+    int streams = 0;
     start_run();
     fork
       init_vectors(4, 4);
@@ -1593,6 +1765,15 @@ module khiva_oc_tb;
       write_uniform_word(warp, {word, 1'(random_below(2))}, $urandom, $urandom);
     end
     stop_traffic();
+
+    // exact delay of a write under a stream that reads its memory every cycle
+    for (int i = 0; i < 12; i++) begin
+      bit covered;
+      uniform_write_stream(i % 2, covered);
+      if (covered) streams++;
+    end
+    $display("uniform write streams: %0d of 12 covered the write", streams);
+    if (streams < 6) fail("too few uniform write streams covered the write");
     finish_run();
   endtask
 
@@ -1630,6 +1811,19 @@ module khiva_oc_tb;
     finish_run();
   endtask
 
+  // One access to a random register, back to back with the last one or after
+  // idle cycles that carry random bus values.
+  task automatic random_access();
+    logic [11:0] addresses [8] = '{ADDR_PAIR_COUNT, ADDR_STALL_COUNT, ADDR_ERROR, ADDR_ERROR, ADDR_UNIFORM_WRITE,
+                                   ADDR_STATUS, ADDR_UNIFORM_ADDR, ADDR_UNIFORM_LOW};
+    int pick = random_below(8);
+    int outcome;
+    logic [31:0] rdata;
+    bit write = (pick == 3 || pick == 7 || (pick == 4 && chance(20)));
+    if (chance(40)) repeat (1 + random_below(2)) @(pclk_drive);
+    apb_transfer(write, addresses[pick] | 12'(random_below(4)), $urandom, outcome, rdata);
+  endtask
+
   task automatic test_apb();
     logic [11:0] unmapped [8] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h034, 12'h100, 12'h7FC, 12'hFFC};
     logic [11:0] read_only [4] = '{ADDR_ID, ADDR_STATUS, ADDR_PAIR_COUNT, ADDR_STALL_COUNT};
@@ -1649,6 +1843,16 @@ module khiva_oc_tb;
     read_register(ADDR_UNIFORM_HIGH);
     write_register(ADDR_UNIFORM_ADDR, {23'h0, 9'($urandom)});
     read_register(ADDR_UNIFORM_ADDR);
+
+    // reads drive random write data and must leave the registers as they are
+    for (int i = 0; i < 8; i++) begin
+      write_register(ADDR_UNIFORM_ADDR + 12'(4 * random_below(3)), $urandom);
+      repeat (2) begin
+        read_register(ADDR_UNIFORM_ADDR);
+        read_register(ADDR_UNIFORM_LOW);
+        read_register(ADDR_UNIFORM_HIGH);
+      end
+    end
 
     // read-only and unmapped registers
     foreach (read_only[i]) begin
@@ -1681,10 +1885,7 @@ module khiva_oc_tb;
         wait_idle();
         reading = 0;
       end
-      while (reading) begin
-        read_register(ADDR_PAIR_COUNT);
-        read_register(ADDR_STALL_COUNT);
-      end
+      while (reading) random_access();
     join
     read_register(ADDR_PAIR_COUNT);
     read_register(ADDR_STALL_COUNT);
@@ -2107,6 +2308,13 @@ module khiva_oc_tb;
     uniform_low_register = '0;
     uniform_high_register = '0;
     apb_max_cycles = 0;
+    local_checked = 0;
+    setup_after_release = 0;
+    foreach (resource_free[r]) resource_free[r] = -1;
+    schedule_last = -1;
+    write_slot_memory = -1;
+    write_slot_used = 0;
+    scheduled_pairs = 0;
     fork
       forever begin
         #(period / 2.0);
@@ -2141,6 +2349,10 @@ module khiva_oc_tb;
         if (apb_prelude) begin
           apb_sel = 1'($urandom);
           apb_enable = 1'($urandom);
+          apb_write = 1'($urandom);
+          apb_addr = 12'($urandom);
+          apb_wdata = $urandom;
+        end else if (!apb_sel) begin
           apb_write = 1'($urandom);
           apb_addr = 12'($urandom);
           apb_wdata = $urandom;
