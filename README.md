@@ -70,12 +70,16 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-partition's flow through global placement (which fails on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), the floorplan check on the placed partition, and
-`signoff run --early` at both levels. It ends with a line `ci: N passed, N
-failed`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the partition's flow through global placement (which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply), a case that plants each of those four faults and
+requires the checks to catch it, the floorplan check on the placed partition
+and on a case with one macro lifted off the south edge (which must fail), and
+`signoff run --early` at both levels. At the top, the early run has no
+partition views in CI, so paths into the partitions are not judged there (its
+notes say so). It ends with a line `ci: N passed, N failed`. A clean run took
+about 28 minutes on this machine.
 
 ## Tools
 
