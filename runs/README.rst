@@ -106,5 +106,6 @@ The records below give the reports' own lines, the cause and the fix.
    p1_partition_budgets
    t1_top_apb_and_result_valid
    p3_partition_five_entries
+   synthesis_counts
 
 Pictures of P4 and T3 after detailed placement are in ``images/``.

@@ -40,6 +40,34 @@ The placed timing is at SS with ideal clocks, 5% derates, the uncertainties,
 scan flops and clock gates, and parasitics estimated from placement. Hold has
 not been judged after a clock tree.
 
+## Status
+
+Closed: the specification, plan and design review; the reference model, the
+RTL of both levels and the bench (all twelve runs pass); sizing at five
+collector entries; constraints by level and mode; the flow through detailed
+placement at both levels with placed timing met at SS; CI.
+
+Open: clock trees, routing, GDS and the full `signoff` runs at both levels;
+flat timing across the levels; IR drop; the project's scan shift and
+four-state simulations; RTL freeze. Until those runs exist, nothing is
+listed in `signoff/pending`, because no full sign-off run has been made.
+
+Known weaknesses:
+
+- Mutants that survive the bench (run at commit 691a324): at the top, a
+  power-only clock-gate enable stuck on in the partition's result
+  registers, the ready flag's synchronizer flop without its clear, an
+  exchange tag stuck in the partition's arrival match, the partition's
+  registered reset stuck inactive, and the capture condition of the APB
+  command registers inverted. No port-visible check for these was found
+  from the specification; each was reasoned about, not proved equivalent.
+- The partition is about 37,500 cells at synthesis, against the estimate
+  of 24,000, because of the crossbar into the entry storage.
+- Placed timing uses ideal clocks and the partition views come from the
+  placed, not the routed, partition.
+- The top's placement has no region guides for the issue logic, the
+  load-return stations or the scheduler.
+
 ## Layout of the repository
 
 | Folder | Content |
