@@ -99,6 +99,10 @@ routing. Area is the standard-cell area in the placed database.
      - 34,142
      - 51.4%
 
+P4 and T3 were repeated at commit 691a324 from global placement on, with the
+stricter placement checks (every output needs a timed path), in a separate
+build folder at 4 threads: both checks passed and every figure was the same.
+
 The records below give the reports' own lines, the cause and the fix.
 
 .. toctree::
