@@ -4,6 +4,9 @@ SHELL := /bin/bash
 
 # thread count for every tool, part of each stage's inputs
 THREADS ?= 8
+# the clock tree and routing stages count their threads apart, so that they
+# can run on fewer cores without rebuilding the placed stages
+ROUTE_THREADS ?= $(THREADS)
 
 BUILD := build
 PART := $(BUILD)/khiva_part
@@ -26,6 +29,7 @@ OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
 .PHONY: place part-place top-place part-gpl part-abstract synth top-synth clean-part clean-top FORCE
+.PHONY: part-cts part-route part-final
 
 place: part-place top-place
 part-gpl: $(PART)/3_gpl.odb
@@ -33,6 +37,9 @@ part-place: $(PART)/6_dpl.odb part-abstract
 part-abstract: $(PART)/abstract/khiva_part.lef
 top-place: $(TOP)/6_dpl.odb
 synth: $(PART)/1_synth.v $(TOP)/1_synth.v
+part-cts: $(PART)/7_cts.odb
+part-route: $(PART)/9_drt.odb
+part-final: $(PART)/6_final.gds
 top-synth: $(TOP)/1_synth.v
 
 # stage inputs by content
@@ -41,6 +48,11 @@ top-synth: $(TOP)/1_synth.v
 %.md5: FORCE
 	@mkdir -p $(dir $@)
 	@{ md5sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+%.route.md5: FORCE
+	@mkdir -p $(dir $@)
+	@{ md5sum $(filter-out FORCE,$^); echo "ROUTE_THREADS=$(ROUTE_THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # run STAGE LEVEL_DIRECTORY ENVIRONMENT COMMAND
@@ -75,6 +87,25 @@ $(PART)/5_repair.odb: $(PART)/inputs/repair.md5
 $(PART)/inputs/dpl.md5: $(PART)/5_repair.odb $(PART_CONSTRAINTS) $(COMMON) flow/detail_place.tcl FORCE
 $(PART)/6_dpl.odb: $(PART)/inputs/dpl.md5
 	$(call run,6_dpl,$(PART),env IN_DB=$(PART)/5_repair.odb SDC_FILE=$(PART_SDC),$(OPENROAD) flow/detail_place.tcl)
+
+# clock tree, routing and streaming, after the placed stages
+ROUTE_ENV = THREADS=$(ROUTE_THREADS) SDC_FILE=$(PART_SDC)
+
+$(PART)/inputs/cts.route.md5: $(PART)/6_dpl.odb $(PART_CONSTRAINTS) $(COMMON) flow/cts.tcl FORCE
+$(PART)/7_cts.odb: $(PART)/inputs/cts.route.md5
+	$(call run,7_cts,$(PART),env IN_DB=$(PART)/6_dpl.odb $(ROUTE_ENV),$(OPENROAD) flow/cts.tcl)
+
+$(PART)/inputs/grt.route.md5: $(PART)/7_cts.odb $(PART_CONSTRAINTS) $(COMMON) flow/global_route.tcl FORCE
+$(PART)/8_grt.odb: $(PART)/inputs/grt.route.md5
+	$(call run,8_grt,$(PART),env IN_DB=$(PART)/7_cts.odb $(ROUTE_ENV),$(OPENROAD) flow/global_route.tcl)
+
+$(PART)/inputs/drt.route.md5: $(PART)/8_grt.odb $(PART_CONSTRAINTS) $(COMMON) flow/detail_route.tcl FORCE
+$(PART)/9_drt.odb: $(PART)/inputs/drt.route.md5
+	$(call run,9_drt,$(PART),env IN_DB=$(PART)/8_grt.odb $(ROUTE_ENV),$(OPENROAD) flow/detail_route.tcl)
+
+$(PART)/inputs/final.route.md5: $(PART)/9_drt.odb $(PART_CONSTRAINTS) $(COMMON) flow/finish.tcl FORCE
+$(PART)/6_final.gds: $(PART)/inputs/final.route.md5
+	$(call run,10_final,$(PART),env IN_DB=$(PART)/9_drt.odb $(ROUTE_ENV),$(OPENROAD) flow/finish.tcl)
 
 # views for the top, one session a corner
 $(PART)/inputs/abstract.md5: $(PART)/6_dpl.odb $(PART_CONSTRAINTS) $(COMMON) flow/abstract.tcl FORCE

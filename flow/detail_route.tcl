@@ -1,0 +1,40 @@
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/report.tcl
+
+open_database $::env(IN_DB)
+read_constraints
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+file mkdir $out_dir/reports
+
+if {![grt::have_routes]} {
+  utl::error FLW 50 "no global route in $::env(IN_DB)"
+}
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+  -droute_end_iter 64 -verbose 1 \
+  -output_drc $out_dir/reports/9_drt.drc.rpt \
+  -output_maze $out_dir/reports/9_drt.maze.log
+
+set antennas [check_antennas -report_file $out_dir/reports/9_drt.antenna.txt]
+
+# router markers left after the last iteration
+set markers 0
+if {[file exists $out_dir/reports/9_drt.drc.rpt]} {
+  set handle [open $out_dir/reports/9_drt.drc.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $handle
+}
+
+set handle [open $out_dir/reports/9_drt.summary.txt w]
+puts $handle "router markers $markers"
+puts $handle "antenna violations $antennas"
+close $handle
+utl::info FLW 51 "detailed route: $markers router markers, $antennas antenna violations"
+
+write_stage 9_drt
+report_stage 9_drt

@@ -1,0 +1,101 @@
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/report.tcl
+
+open_database $::env(IN_DB)
+read_constraints
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+file mkdir $out_dir/reports $out_dir/images
+
+# global route
+set_global_routing_layer_adjustment M2-M6 0.25
+pin_access
+utl::teeStringBegin
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $out_dir/reports/8_grt.congestion.rpt
+set route_log [utl::teeStringEnd]
+
+# overflow per layer, from the router's final congestion table
+set handle [open $out_dir/reports/8_grt.overflow.txt w]
+set overflow -1
+set table 0
+foreach line [split $route_log "\n"] {
+  if {[string match "*Final congestion report*" $line]} {
+    set table 1
+  }
+  if {$table} {
+    puts $handle $line
+    if {[regexp {^Total\s.*\D(\d+)\s*$} $line -> total]} {
+      set overflow $total
+      break
+    }
+  }
+}
+close $handle
+if {$overflow < 0} {
+  utl::error FLW 40 "no congestion table in the global route log"
+}
+utl::info FLW 41 "global route overflow $overflow"
+
+# congestion picture and map
+if {[catch {
+  save_image -resolution 0.1 \
+    -display_option {{Heat Maps/Routing Congestion} true} \
+    -display_option {Nets false} \
+    $out_dir/images/8_grt.congestion.png
+  gui::dump_heatmap Routing $out_dir/reports/8_grt.congestion.csv
+} message]} {
+  utl::warn FLW 42 "no congestion picture: $message"
+}
+
+# the kit has no antenna rules and no diode cell, so the check normally
+# finds nothing and repair runs only if it does
+set antennas [check_antennas -report_file $out_dir/reports/8_grt.antenna.txt]
+if {$antennas > 0} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  set antennas [check_antennas -report_file $out_dir/reports/8_grt.antenna.txt]
+}
+
+# timing from global route parasitics
+estimate_parasitics -global_routing
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+utl::info FLW 43 [format "global route setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# repair only what the routed wires broke, then route the changed nets
+# again; a congested route is left as it is for the report
+if {$overflow == 0 && ($setup < 0 || $hold < 0)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+  repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 20
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/reports/8_grt.congestion_repair.rpt
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  utl::info FLW 44 [format "after repair setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+
+set timing_report $out_dir/reports/8_grt.corners.txt
+set handle [open $timing_report w]
+foreach corner {ss ff} {
+  puts $handle [format "%s setup %.1f ps  hold %.1f ps" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+}
+puts $handle "overflow $overflow"
+puts $handle "antenna violations $antennas"
+close $handle
+report_checks -path_delay max -scenes ss -group_path_count 10 -format end >> $timing_report
+report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 >> $timing_report
+report_checks -path_delay min -scenes ff -group_path_count 5 -format end >> $timing_report
+
+# detailed routing starts only from a clean global route that nearly meets
+# setup, because repair after detailed routing costs a full reroute
+if {$overflow > 0 || $setup < -20} {
+  write_db $out_dir/8_grt.failed.odb
+  utl::error FLW 45 [format "global route not ready for detailed routing: overflow %d, setup %.1f ps" $overflow $setup]
+}
+
+write_stage 8_grt
+report_stage 8_grt
