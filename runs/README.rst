@@ -98,6 +98,28 @@ routing. Area is the standard-cell area in the placed database.
      - not run
      - 34,142
      - 51.4%
+   * - C1
+     - khiva_part
+     - ef8219f
+     - clock tree
+     - -23.3
+     - -180.2
+     - -71.0
+     - not run
+     - not run
+     - 53,844
+     - 57.3%
+   * - G1
+     - khiva_part
+     - ef8219f
+     - global route, stopped
+     - not reported
+     - not reported
+     - not reported
+     - left after 10 iterations
+     - not run
+     - 53,844
+     - 57.3%
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -111,5 +133,6 @@ The records below give the reports' own lines, the cause and the fix.
    t1_top_apb_and_result_valid
    p3_partition_five_entries
    synthesis_counts
+   c1_partition_clock_tree
 
 Pictures of P4 and T3 after detailed placement are in ``images/``.
