@@ -12,8 +12,8 @@ hardened partition, `khiva_part`, each serving four lanes.
 
 ![khiva_oc after detailed placement (run T3): the four partitions along the north edge, the uniform memories at the centre](runs/images/khiva_oc_placed.png)
 
-The design is **not signed off**. Both levels have been placed; clock trees,
-routing, GDS and the full `signoff` runs have not been made yet.
+The design is **not signed off**. Both levels have been placed; routing,
+GDS and the full `signoff` runs have not been made yet.
 
 ## Targets and results
 
@@ -47,7 +47,9 @@ RTL of both levels and the bench (all twelve runs pass); sizing at five
 collector entries; constraints by level and mode; the flow through detailed
 placement at both levels with placed timing met at SS; CI.
 
-Open: clock trees, routing, GDS and the full `signoff` runs at both levels;
+Open: clock trees (a first partition tree, run C1, misses setup by 23.3 ps
+and hold by 71.0 ps), routing (the first global route, G1, did not
+converge), GDS and the full `signoff` runs at both levels;
 flat timing across the levels; IR drop; the project's scan shift and
 four-state simulations; RTL freeze. Until those runs exist, nothing is
 listed in `signoff/pending`, because no full sign-off run has been made.
