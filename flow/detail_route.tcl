@@ -15,7 +15,11 @@ if {![grt::have_routes]} {
 }
 
 set_routing_layers -signal M2-$top_layer
-detailed_route -droute_end_iter 64 -verbose 1 \
+# sixteen iterations: the top reached one marker by its ninth iteration and
+# kept it to the sixty-fourth (run DT1); the partition lost under 10% of its
+# markers an iteration from the eleventh on, at 8 to 12 minutes each (run D1).
+# What is left stands as markers for the sign-off drc check to report.
+detailed_route -droute_end_iter 16 -verbose 1 \
   -output_drc $out_dir/reports/9_drt.drc.rpt \
   -output_maze $out_dir/reports/9_drt.maze.log
 
