@@ -29,7 +29,7 @@ OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
 .PHONY: place part-place top-place part-gpl part-abstract synth top-synth clean-part clean-top FORCE
-.PHONY: part-cts part-route part-final top-cts top-route top-final top-database
+.PHONY: part-cts part-route part-final top-cts top-route top-eco top-final top-database
 
 place: part-place top-place
 part-gpl: $(PART)/3_gpl.odb
@@ -43,6 +43,7 @@ part-final: $(PART)/6_final.gds
 top-synth: $(TOP)/1_synth.v
 top-cts: $(TOP)/7_cts.odb
 top-route: $(TOP)/9_drt.odb
+top-eco: $(TOP)/9_eco.odb
 top-final: $(TOP)/6_final.gds
 top-database: $(TOP)/6_final.odb
 
@@ -190,9 +191,16 @@ $(TOP)/inputs/drt.route.md5: $(TOP)/8_grt.odb $(TOP_CONSTRAINTS) $(COMMON) flow/
 $(TOP)/9_drt.odb: $(TOP)/inputs/drt.route.md5
 	$(call run,9_drt,$(TOP),env IN_DB=$(TOP)/8_grt.odb $(TOP_ROUTE_ENV),$(OPENROAD) flow/detail_route.tcl)
 
-$(TOP)/inputs/final.route.md5: $(TOP)/9_drt.odb $(TOP_CONSTRAINTS) $(COMMON) flow/finish.tcl FORCE
+# timing repair on the routed top, against the routed partition's views
+TOP_ECO_ENV = THREADS=$(ROUTE_THREADS) PART_DIR=$(PART)/abstract SDC_FILE=$(TOP_SDC)
+
+$(TOP)/inputs/eco.route.md5: $(TOP)/9_drt.odb $(PART_VIEWS) $(TOP_CONSTRAINTS) $(COMMON) flow/eco.tcl FORCE
+$(TOP)/9_eco.odb: $(TOP)/inputs/eco.route.md5
+	$(call run,9_eco,$(TOP),env IN_DB=$(TOP)/9_drt.odb $(TOP_ECO_ENV),$(OPENROAD) flow/eco.tcl)
+
+$(TOP)/inputs/final.route.md5: $(TOP)/9_eco.odb $(PART_VIEWS) $(TOP_CONSTRAINTS) $(COMMON) flow/finish.tcl FORCE
 $(TOP)/6_final.odb: $(TOP)/inputs/final.route.md5
-	$(call run,10_final,$(TOP),env IN_DB=$(TOP)/9_drt.odb $(TOP_ROUTE_ENV),$(OPENROAD) flow/finish.tcl)
+	$(call run,10_final,$(TOP),env IN_DB=$(TOP)/9_eco.odb $(TOP_ECO_ENV),$(OPENROAD) flow/finish.tcl)
 
 $(TOP)/6_final.def $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
 
