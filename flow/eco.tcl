@@ -29,19 +29,11 @@ proc record_slack {handle label} {
 }
 record_slack $handle routed
 
-# cells as routed, to find what the repair adds, resizes or moves
+# cells as routed, to count what the repair adds, resizes or removes
 set routed [dict create]
 foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-
-global_route -start_incremental
 
 # slew and load first, then setup and hold, each with the margins of the
 # clock tree stage; new nets carry no extracted wire, so the repair sees them
@@ -71,59 +63,57 @@ foreach inst $locked {
 }
 check_placement
 
-# nets whose pins were added, resized, moved or removed lose their wires and
-# are routed again
-set touched [dict create]
+# the clock wires stay, but for leaves whose sinks were resized or moved
 set added 0
-set changed 0
-set removed 0
+set resized 0
+set clock_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed $name]} {
-    lassign [dict get $routed $name] master location orient
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
-      continue
-    }
-    incr changed
-  } else {
+  if {![dict exists $routed $name]} {
     incr added
+    continue
+  }
+  lassign [dict get $routed $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+    continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict set clock_nets [$net getName] 1
     }
   }
 }
-dict for {name entry} $routed {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-    foreach net_name [lindex $entry 3] {
-      dict set touched $net_name 1
-    }
-  }
-}
-set rerouted 0
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-utl::info FLW 80 "eco: $added cells added, $changed resized or moved, $removed removed, $rerouted nets to route again"
-puts $handle "cells added $added, resized or moved $changed, removed $removed; nets routed again $rerouted"
+set removed [expr {[dict size $routed] + $added - [llength [$block getInsts]]}]
+utl::info FLW 80 "eco: $added cells added, $resized resized, $removed removed"
+puts $handle "cells added $added, resized $resized, removed $removed"
 record_slack $handle repaired
 
-# ten congestion rounds at most: with the default fifty, the incremental
-# route of the top's repaired nets took half an hour
-global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
-
+# every signal net is routed again: on the top, an incremental global route
+# of the 9,755 repaired nets ran over 20 minutes, and the detailed router,
+# keeping the other wires, took 12 minutes at four threads for a tenth of its
+# first pass; the clock tree keeps its wires, so the repair's hold figures stand
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] ne "CLOCK" || [dict exists $clock_nets [$net getName]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+utl::info FLW 82 "eco: [dict size $clock_nets] clock nets and [expr {$unrouted - [dict size $clock_nets]}] signal nets to route again"
 set top_layer [expr {$design eq "khiva_part" ? "M6" : "M7"}]
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-$top_layer 0.1
+pin_access
+global_route -congestion_iterations 20 -allow_congestion -verbose \
+  -congestion_report_file $out_dir/reports/9_eco.congestion.rpt
+
 set_routing_layers -signal M2-$top_layer
 detailed_route -droute_end_iter 16 -verbose 1 \
   -output_drc $out_dir/reports/9_eco.drc.rpt
