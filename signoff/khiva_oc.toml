@@ -1,5 +1,7 @@
 include = "signoff/khiva_oc.limits.toml"
 design = "design.json"
+# flat with its four partitions the top is about 215,000 cells, more than the stock time-outs allow for
+patience = 3
 
 [vars]
 part = "build/khiva_part"

@@ -1,5 +1,6 @@
 include = "signoff/khiva_part.limits.toml"
 design = "designs/khiva_part.json"
+patience = 2
 
 [files]
 synth = "build/khiva_part/1_synth.v"
