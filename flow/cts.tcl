@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
     set bank [lindex [split [$inst getName] /] 0]
     foreach name {wclk rclk} {
       set iterm [$inst findITerm $name]
-      dict lappend macro_groups $bank $name $iterm
+      dict lappend macro_groups "$bank $name" $iterm
       $iterm disconnect
     }
   }
@@ -86,9 +86,10 @@ set lead(wclk) 15.0
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set taps [tap_candidates $block]
 set index 0
-foreach bank [lsort [dict keys $macro_groups]] {
+set banks [lsort -unique [lmap key [dict keys $macro_groups] {lindex $key 0}]]
+foreach bank $banks {
   foreach name {rclk wclk} {
-    set pins [dict get $macro_groups $bank $name]
+    set pins [dict get $macro_groups "$bank $name"]
     set target [expr {$register_arrival - $lead($name)}]
     set x 0
     set y 0
@@ -143,6 +144,17 @@ foreach bank [lsort [dict keys $macro_groups]] {
       set offset [expr {$offset + ($measured - $best_arrival - $best_delay)}]
     }
     incr index
+  }
+}
+
+# every register file clock pin must be back on a net
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach name {wclk rclk} {
+      if {[[$inst findITerm $name] getNet] eq "NULL"} {
+        utl::error FLW 32 "[$inst getName]/$name has no clock after the register file taps"
+      }
+    }
   }
 }
 
