@@ -216,10 +216,11 @@ clean-top:
 
 # the layout pictures committed under runs/, reduced from the stage pictures
 .PHONY: pictures
-pictures: $(PART)/6_dpl.odb $(TOP)/6_dpl.odb $(TOP)/9_drt.odb
+pictures: $(PART)/6_dpl.odb $(TOP)/6_dpl.odb $(PART)/6_final.odb $(TOP)/6_final.odb
 	convert $(PART)/images/6_dpl.png -resize 640x -colors 64 runs/images/khiva_part_placed.png
 	convert $(TOP)/images/6_dpl.png -resize 900x -colors 64 runs/images/khiva_oc_placed.png
-	convert $(TOP)/images/9_drt.png -resize 900x -colors 64 runs/images/khiva_oc_routed.png
+	convert $(PART)/images/10_final.png -resize 640x -colors 64 runs/images/khiva_part_routed.png
+	convert $(TOP)/images/10_final.png -resize 900x -colors 64 runs/images/khiva_oc_routed.png
 
 # scan shift and four-state simulations of the gate-level netlists
 # both simulations of the top read the partition's database too

@@ -263,6 +263,50 @@ routing. Area is the standard-cell area in the placed database.
      - 1 router marker
      - 39,727
      - 51.8%
+   * - D2
+     - khiva_part
+     - 93d8fc3
+     - detailed route (16 iterations) and finish, extracted
+     - -706.1
+     - -160,398.5
+     - -19.0 (FF)
+     - 22 (G5)
+     - 492 router markers
+     - 50,101 and fill
+     - 55.8%
+   * - E1
+     - khiva_oc
+     - 43b1881
+     - repair on DT1 with D2's views, stopped in detailed route
+     - -596.4 (extracted, before repair)
+     - -40,708.6 (repair estimate)
+     - +10.0 (repair estimate)
+     - 0
+     - 81,265 at 80% of the first pass
+     - 45,906
+     - not reported
+   * - S1
+     - khiva_part
+     - 4c53ea3, database of D2
+     - signoff, full run
+     - -702 (FF)
+     - not reported
+     - -19.9 (TT)
+     - 22 (G5)
+     - 492 router markers, 98 shorts
+     - 50,101 and fill
+     - 55.8%
+   * - S2
+     - khiva_oc
+     - 4c53ea3, database of DT1, views of D2
+     - signoff, full run
+     - -596.4
+     - not reported
+     - -155.4 (SS), -140.4 (FF)
+     - 0 (GT1)
+     - 1 router marker
+     - 39,727
+     - 51.8%
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -281,5 +325,10 @@ The records below give the reports' own lines, the cause and the fix.
    p5_partition_fences
    t5_top_clock_tree_and_route
    st1_top_timing_checks
+   e0_top_eco_trials
+   d2_partition_detailed_route
+   s1_partition_signoff
+   e1_top_eco
+   s2_top_signoff
 
 Pictures of P5 and T4 after detailed placement and of DT1 after detailed routing are in ``images/``.

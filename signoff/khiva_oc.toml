@@ -11,6 +11,53 @@ synth = "build/khiva_oc/1_synth.v"
 odb = "build/khiva_oc/6_final.odb"
 gds = "build/khiva_oc/6_final.gds"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched by location after global placement, so the functional comparison holds scan_en low"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the APB registers are word aligned and the interface ignores address bits 1:0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req", "u_apb_regs.ack"]
+reason = "request and acknowledge of the four-phase handshake between pclk and clk, each through a two-flop oc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "presetn is asserted at once and released through the pclk side's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is asserted at once and released through the two-flop reset synchronizers of the clk side and of the core ready flag on the pclk side"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_regs.ready_flag"]
+reason = "the core's ready flag clears the pclk side's ready synchronizer at once, so that even the shortest core reset is seen, and is released through it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.uniform_address"]
+to = ["scan_out"]
+reason = "the flop ends a scan chain, and scan_out is read only while shifting"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command", "u_apb_regs.command_write", "u_apb_regs.command_clear", "u_apb_regs.uniform_address", "u_apb_regs.uniform_high", "u_apb_regs.uniform_low"]
+reason = "held by the pclk side while req is high, and captured on the clk side at start, which follows the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.response"]
+reason = "held by the clk side while ack is high, and captured on the pclk side once the synchronized ack is seen"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/khiva_oc.func.sdc"]

@@ -7,6 +7,12 @@ synth = "build/khiva_part/1_synth.v"
 odb = "build/khiva_part/6_final.odb"
 gds = "build/khiva_part/6_final.gds"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched by location after global placement, so the functional comparison holds scan_en low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/khiva_part.func.sdc"]

@@ -12,8 +12,9 @@ hardened partition, `khiva_part`, each serving four lanes.
 
 ![khiva_oc after detailed routing (run DT1): the four partitions along the north edge, crossed on M7, the top logic below them](runs/images/khiva_oc_routed.png)
 
-The design is **not signed off**. The top has been routed; the partition's
-detailed route, GDS and the full `signoff` runs have not been completed.
+The design is **not signed off**. Both levels have been routed to GDS and
+have had a first full `signoff` run (S1 for the partition, S2 for the top),
+which failed. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -34,8 +35,10 @@ detailed route, GDS and the full `signoff` runs have not been completed.
 | SLVT share of cells | at most 28% | 10.8% partition (C3), 3.9% top (DT1) | C3, DT1 |
 | Partition cells (synthesis) | lock plans 48,000 | 37,555 | f387b90 |
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
-| Setup and hold at SS and FF with extracted parasitics | slack >= 0 | not run | |
-| Static IR drop | 0.5% partition, 2.0% top | not run | |
+| Clock `clk` after detailed routing, khiva_part, signoff | setup and hold at SS, TT, FF >= 0 | setup -702 ps (FF), -698 ps (SS); hold -19.9 ps (TT) | S1, 4c53ea3 on D2 (93d8fc3) |
+| Clock `clk` after detailed routing, khiva_oc, signoff | setup and hold at SS, TT, FF >= 0 | setup -596.4 ps (SS); hold -155.4 ps (SS), -140.4 ps (FF) | S2, 4c53ea3 on DT1 with D2's views |
+| Detailed route markers | none | 492 partition (D2), 1 top (DT1) | D2, DT1 |
+| Static IR drop | 0.5% partition, 2.0% top | top 1.43% VSS, 1.33% VDD; partition not computed (its workload failed on the netlist) | S2, S1 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
 
 Latency figures are the largest seen in their runs, measured at the ports.
@@ -55,22 +58,34 @@ clocked from their own buffers (run C3: setup +5.0 ps at SS, hold +9.6 ps at
 FF, placement parasitics); the top's clock tree balanced against the
 partition's latency (CT1) and the top's detailed route (DT1, one router
 marker); the scan shift, four-state, flat timing and target scripts with
-their bad-input cases; CI.
+their bad-input cases; CI; both levels to GDS and a first full `signoff`
+run at each level (S1, S2); the scan shift and four-state simulations on the
+final databases of D2 and DT1 (all 8 and 38 chains, no unknown control
+output).
 
 Open:
 
-- The partition's detailed route. Its global route (G5) ends with 22
-  single-track overflows and -383.4 ps of setup from the long SRAM read-data
-  nets of the crossbar, each with 37 loads, and its detailed route needs
-  many rounds (run D1 in `runs/`).
-- Setup at the top after routing (-291.9 ps in DT1, on the hold commands
-  and exchange return to the far partitions) and hold after routing
-  (-45.1 ps), both from placement parasitics.
-- GDS of both levels, the full `signoff` runs, flat timing with extracted
-  parasitics, IR drop, and the own scripts on the final databases. Until a
-  full sign-off run exists, nothing is listed in `signoff/pending`.
-- RTL freeze (below): declared on the RTL as it stands, with its measured
-  areas; later RTL changes need a reason from a report.
+- The partition's clock tree stage left the clocks of the four upper
+  register file macros open in D2, which S1's structure, constrained, equiv,
+  rtl and power checks found. The stage is fixed and now stops on any open
+  register file clock, but the partition has not been rebuilt from it.
+- The partition's routing load. Its SRAM read data (512 nets of 37 loads,
+  31% of the wire) crowds the bank channels and the crossbar band, so the
+  detailed route takes over three hours and leaves 492 markers after sixteen
+  iterations (D2), and the detoured nets give -0.70 ns of setup and 810 slew
+  violations at SS (S1).
+- The top's setup (-596.4 ps in S2) comes from the partition's read data
+  through its views, the broadcast commands to the far partitions and the
+  load-return station placement; its hold misses (-155.4 ps) are on scan
+  paths across clock gates in the exchange. The repair stage (E1) cleared
+  hold in its estimate but was stopped in its detailed route.
+- The RTL's assertions fire from a random start before the first reset, so
+  the netlist simulations of both levels fail (S1, S2).
+- The configuration entries for scan (`[[inserted]]`), the unread APB
+  address bits and the top's clock crossings were added after S1 and S2 and
+  have not been run.
+- Flat timing with extracted parasitics and the targets script on the final
+  databases, IR drop (no power figure at the partition).
 
 RTL freeze: the RTL of commit f387b90 (the last change under `rtl/`) is
 frozen. Measured at floorplan, after scan insertion (the floorplan logs of
@@ -145,9 +160,14 @@ the placement stages and `ROUTE_THREADS` that of the clock tree and routing
 stages (both 8 by default), and runs repeat exactly at a fixed count.
 
 The top is floorplanned and placed with the partition's views written from
-its placed database, and its clock tree, routing and sign-off use the views
-written from the routed partition. The two LEFs must be identical, and the
-build stops if they are not.
+its placed database. Its clock tree and routing use the views written from
+the partition's clock tree stage, so that the top is built while the
+partition is routed. The top's repair stage (`make top-eco`), its finish and
+its sign-off use the views written from the routed partition. The repair
+stage extracts the routed top, repairs slew, load, setup and hold, and
+routes every signal net again, keeping the clock tree's wires. The LEFs of
+the placed and the routed partition must be identical, and the build stops
+if they are not.
 
 ## Tests
 
