@@ -83,3 +83,14 @@ crowded bank channels and crossbar band (see the D2 record).
 
 Not run: a second full run after these fixes. The partition must be rebuilt
 from its clock tree stage for the clock fix.
+
+S1b: after the configuration entries
+------------------------------------
+
+``signoff run signoff/khiva_part.toml --only structure,equiv,rtl --out
+build/signoff/khiva_part.fix`` at commit 3f734eb, on the same database,
+with scan listed under ``[[inserted]]``. Every register now matches the
+synthesised netlist with ``scan_en`` held low. What is left is the 8 open
+register file clock pins in all three checks, and in rtl 268 ``opd_data``
+registers of ``u_operand_out`` whose next state differs from the RTL. These
+were not traced further; the open clocks of the upper macros feed them.

@@ -59,3 +59,14 @@ detoured clock leaf.
 
 The configuration entries that structure, equiv, rtl and crossings lacked
 were added after the run. Not run in S2: a flat timing of both levels.
+
+S2b: after the configuration entries
+------------------------------------
+
+``signoff run signoff/khiva_oc.toml --only structure,equiv,rtl,crossings
+--out build/signoff/khiva_oc.fix`` at commit 3f734eb, on the same database.
+With scan under ``[[inserted]]``, the two ignored APB address bits under
+``[[allow]]`` and seven ``[[crossing]]`` entries, all four checks found
+nothing beyond their pending rows, which were then removed. The scan chain
+end on ``scan_out`` is listed as scheme ``other`` and is not verified by
+the check.

@@ -37,6 +37,7 @@ which failed. Every miss stands in `signoff/pending` with its figure.
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Clock `clk` after detailed routing, khiva_part, signoff | setup and hold at SS, TT, FF >= 0 | setup -702 ps (FF), -698 ps (SS); hold -19.9 ps (TT) | S1, 4c53ea3 on D2 (93d8fc3) |
 | Clock `clk` after detailed routing, khiva_oc, signoff | setup and hold at SS, TT, FF >= 0 | setup -596.4 ps (SS); hold -155.4 ps (SS), -140.4 ps (FF) | S2, 4c53ea3 on DT1 with D2's views |
+| Flat timing, both levels, extracted | setup and hold >= 0 | setup -695.2 ps (SS, inside u_part1), -609.0 ps across the boundary; hold -163.0 ps (SS, scan_out[5]) | `make flat-timing` on S1 and S2 outputs |
 | Detailed route markers | none | 492 partition (D2), 1 top (DT1) | D2, DT1 |
 | Static IR drop | 0.5% partition, 2.0% top | top 1.43% VSS, 1.33% VDD; partition not computed (its workload failed on the netlist) | S2, S1 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
@@ -82,10 +83,12 @@ Open:
 - The RTL's assertions fire from a random start before the first reset, so
   the netlist simulations of both levels fail (S1, S2).
 - The configuration entries for scan (`[[inserted]]`), the unread APB
-  address bits and the top's clock crossings were added after S1 and S2 and
-  have not been run.
-- Flat timing with extracted parasitics and the targets script on the final
-  databases, IR drop (no power figure at the partition).
+  address bits and the top's clock crossings were added after S1 and S2.
+  Rerun alone (S1b, S2b), they clear structure, equiv, rtl and crossings at
+  the top and leave only the open macro clocks at the partition.
+- The targets script on the final databases, and IR drop at the partition
+  (no power figure there). Flat timing ran on S1's and S2's outputs and fails
+  on the misses above.
 
 RTL freeze: the RTL of commit f387b90 (the last change under `rtl/`) is
 frozen. Measured at floorplan, after scan insertion (the floorplan logs of
