@@ -82,6 +82,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# taps and rows beside the macros
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+# the supply grid goes in before the pins, which keep off its straps
+source [file dirname [info script]]/part_pdn.tcl
+
 # north pins
 # lane by lane in the top's operand order: six operands of 32 bits, then the
 # two results and their mask bits; wb_valid sits at the centre
@@ -188,16 +196,15 @@ for {set bank 0} {$bank < 4} {incr bank} {
   incr placed [expr {[llength $channel_names] + [llength $macro_names]}]
 }
 incr placed [llength $north]
-if {$placed != [llength [$block getBTerms]]} {
-  utl::error FLW 11 "$placed pins placed of [llength [$block getBTerms]]"
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_pins
+  }
 }
-
-# taps and rows beside the macros
-tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo -halo_width_y $halo
-
-source [file dirname [info script]]/part_pdn.tcl
+if {$placed != $signal_pins} {
+  utl::error FLW 11 "$placed pins placed of $signal_pins"
+}
 
 # scan flops
 swap_scan_flops $block

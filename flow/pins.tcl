@@ -29,19 +29,75 @@ proc snap_to_track {x layer_name} {
   return [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
 }
 
+# x ranges of a layer's supply straps that end within 2 um of the given
+# edge, widened by one track on each side; the straps stop short of the edge
+# but still close the track above the pin
+proc strap_spans {layer_name y} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set pitch [ord::dbu_to_microns [$layer getPitch]]
+  set reach [ord::microns_to_dbu 2.0]
+  set y [ord::microns_to_dbu $y]
+  set spans {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer || [$box yMin] > $y + $reach || [$box yMax] < $y - $reach} {
+          continue
+        }
+        lappend spans [list [expr {[ord::dbu_to_microns [$box xMin]] - $pitch}] \
+          [expr {[ord::dbu_to_microns [$box xMax]] + $pitch}]]
+      }
+    }
+  }
+  return $spans
+}
+
 # spreads pins evenly over [x0, x1] of the north or south edge, alternating
 # over the given vertical layers
+# A pin never lands under a supply strap of its layer: it takes the nearest
+# free track after the previous pin of that layer, so the order stays. Under
+# a strap the pin's track was closed, and the router left it sideways along
+# the edge (G17).
 proc place_edge_pins {names x0 x1 edge layers} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set y [expr {$edge eq "north" ? [ord::dbu_to_microns [$die yMax]] : [ord::dbu_to_microns [$die yMin]]}]
   set count [llength $names]
   set step [expr {($x1 - $x0) / double($count)}]
+  foreach layer $layers {
+    set spans($layer) [strap_spans $layer $y]
+    set last($layer) -1.0
+  }
   set placed {}
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set pitch [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
     set x [snap_to_track [expr {$x0 + ($index + 0.5) * $step}] $layer]
+    if {$x <= $last($layer) + $pitch / 2.0} {
+      set x [expr {$last($layer) + $pitch}]
+    }
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach span $spans($layer) {
+        if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+          set x [snap_to_track [lindex $span 1] $layer]
+          if {$x < [lindex $span 1]} {
+            set x [expr {$x + $pitch}]
+          }
+          set moved 1
+        }
+      }
+    }
+    if {$x > $x1 + $step} {
+      utl::error FLW 13 "no free track for pin $name between $x0 and $x1 um"
+    }
+    set last($layer) $x
     set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
     place_pin -pin_name $name -layer $layer -location [list $x $y] \
       -pin_size [list $width 0.2] -force_to_die_boundary

@@ -217,6 +217,48 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# pins clear of the supply straps
+# a signal pin whose track a strap of its layer closes within 2 um of it can only be left
+# sideways along the edge
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape getTechLayer] ne "NULL"} {
+        lappend straps [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+set reach [ord::microns_to_dbu 2.0]
+set blocked 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      foreach strap $straps {
+        lassign $strap layer x0 y0 x1 y1
+        if {$layer eq [$shape getTechLayer] && [$shape xMax] > $x0 && [$shape xMin] < $x1
+            && [$shape yMax] > $y0 - $reach && [$shape yMin] < $y1 + $reach} {
+          incr blocked
+          if {$blocked <= 5} {
+            fail "pin [$bterm getName] is in line with a [$layer getName] strap at x [um $x0] um"
+          }
+          break
+        }
+      }
+    }
+  }
+}
+if {$blocked > 5} {
+  fail "[expr {$blocked - 5}] more pins are in line with a supply strap"
+}
+
 # scan chains
 # each scan flop's SI is traced back through buffers, inverters and lockup latches to the flop
 # before it or to a scan_in port
