@@ -7,9 +7,15 @@ open_database $::env(IN_DB)
 read_constraints
 set block [ord::get_db_block]
 
+# the pins are placed from the data flow in the floorplan, so the placer
+# counts them; without them (G17 and before) operand registers sat up to
+# 100 um from their pins (opd_data[539] at -153 ps). With the pins, the
+# timing-driven mode diverged in the bank channels (GPL-0305), so this
+# placement is driven by wire length and routability, and repair takes the
+# timing after it.
 build_fences $block 0
 global_placement -density 0.62 -pad_left 1 -pad_right 1 \
-  -timing_driven -routability_driven -skip_io
+  -routability_driven
 remove_fences $block
 
 # bank cells into their own channel
