@@ -534,9 +534,9 @@ module khiva_oc_tb;
     return {slots[1], slots[0]};
   endfunction
 
-  // Destinations keep to the pair rule: in any k consecutive pairs at most
-  // k+1 destinations in one bank. alu_bucket holds the excess of each bank,
-  // which is also the occupancy of its write queue at the ports.
+  // Destinations keep to the pair rule: in any k consecutive delivered pairs
+  // at most k+1 destinations in one bank. alu_bucket holds the excess of each
+  // bank, which is also the occupancy of its write queue at the ports.
   function automatic void choose_destinations(ref offer_t chosen);
     slot_t slots [2];
     int count [4] = '{default: 0};
@@ -566,8 +566,13 @@ module khiva_oc_tb;
     end
   endfunction
 
+  // Leave out a pair with neither slot valid. It is accepted but never
+  // delivered, so counted as a pair it would drain the buckets without taking
+  // a delivery cycle and let k+2 results reach one bank in k cycles.
   function automatic void update_buckets(offer_t accepted);
     int count [4] = '{default: 0};
+    if (!slot_of(accepted.bits, 0).valid && !slot_of(accepted.bits, 1).valid) return;
+
     for (int k = 0; k < 2; k++) begin
       if (accepted.destination_valid[k])
         count[bank_of(accepted.destination_warp[4*k +: 4], accepted.destination_number[5*k +: 5])]++;
