@@ -218,12 +218,22 @@ Known weaknesses:
   sign-off command's generated mutants and is not part of the repository.
   Both bench configurations already hold twelve runs, the most that the
   sign-off command takes, so any later test must go inside an existing run.
-- The bench's `writeback` test fails at seed 14 (`+test=writeback
-  +seed=14`, not one of the configured runs) with "bench broke the
-  write-back rule": its own stimulus breaks the rule that it checks at that
-  seed, with the design unchanged. Of 276 extra runs (seeds 13 to 32 of
-  every test and three random starts) it was the only failure. The stimulus
-  has not been fixed.
+- The write-back section of the interface specification derives the rule
+  at `wb_` from the warp scheduler's limit of k+1 destinations in one bank
+  in any k consecutive accepted pairs. A pair with neither slot valid is
+  accepted but never delivered, so the derivation holds only when such
+  pairs are left out of the count. The bench's ALU counted them until
+  commit 84f46d2, and its `writeback` test failed at seed 14 with "bench
+  broke the write-back rule" (six results in bank 0 at edges 2284 to 2287,
+  behind an empty pair accepted at edge 2275). The bench now leaves them
+  out, and the specification's text has not been changed.
+- From the random start `+verilator+seed+3 +verilator+rand+reset+2`, every
+  run of the bench stops at 2 ns on the assertion "exchange return to
+  source 1" in partition 0's `oc_xbar`, during the random inputs ahead of
+  the first reset, with or without commit 84f46d2. Of 276 extra runs (seeds
+  13 to 32 of every test, and seeds 6, 9 and 12 of every test from three
+  random starts) these 12 are the only failures. From starts 5 to 8 the 144
+  runs at seeds 6, 9 and 12 pass.
 - The partition is about 37,500 cells at synthesis, against the estimate
   of 24,000, because of the crossbar into the entry storage, and that
   crossbar fills the partition's routing (67.5% of the global route's
