@@ -390,10 +390,12 @@ dropped result sets ``ERROR.WB_OVERRUN``.
 The ALU side keeps to this rule: in any k consecutive cycles, at most k+1
 valid results address one bank. Under that rule no result waits more than one
 cycle and none is dropped. The rule holds at ``wb_`` when the warp scheduler
-issues at most k+1 destinations in one bank in any k consecutive accepted
+issues at most k+1 destinations in one bank in any k consecutive delivered
 pairs and the ALU returns each pair's results a fixed number of cycles after
 its operands. Because pairs are delivered in order and at most one per cycle,
-any k consecutive delivery cycles hold at most k consecutive pairs.
+any k consecutive delivery cycles hold at most k consecutive pairs. A pair
+with neither slot valid is accepted but never delivered, so it is left out of
+the count.
 
 A result with an all-zero mask is queued like any other result and changes no
 lane. Two results to the same register are written in queue order, so the

@@ -218,15 +218,14 @@ Known weaknesses:
   sign-off command's generated mutants and is not part of the repository.
   Both bench configurations already hold twelve runs, the most that the
   sign-off command takes, so any later test must go inside an existing run.
-- The write-back section of the interface specification derives the rule
-  at `wb_` from the warp scheduler's limit of k+1 destinations in one bank
-  in any k consecutive accepted pairs. A pair with neither slot valid is
-  accepted but never delivered, so the derivation holds only when such
-  pairs are left out of the count. The bench's ALU counted them until
-  commit 84f46d2, and its `writeback` test failed at seed 14 with "bench
-  broke the write-back rule" (six results in bank 0 at edges 2284 to 2287,
-  behind an empty pair accepted at edge 2275). The bench now leaves them
-  out, and the specification's text has not been changed.
+- The bench's ALU counted pairs with neither slot valid in the warp
+  scheduler's limit of k+1 destinations in one bank in any k consecutive
+  pairs until commit 84f46d2. Such a pair is accepted but never delivered,
+  and its `writeback` test failed at seed 14 with "bench broke the
+  write-back rule" (six results in bank 0 at edges 2284 to 2287, behind an
+  empty pair accepted at edge 2275). The bench now leaves them out, and the
+  write-back section of the interface specification counts delivered
+  pairs.
 - From the random start `+verilator+seed+3 +verilator+rand+reset+2`, every
   run of the bench stops at 2 ns on the assertion "exchange return to
   source 1" in partition 0's `oc_xbar`, during the random inputs ahead of
