@@ -467,12 +467,18 @@ module oc_bank_sched
   end
 
   // checks
-  // they start at the first reset, since the state before it is arbitrary
+  // they start at the first reset seen once the reset pipeline from the
+  // port (synchronizer and two stages, four edges) has filled, since before
+  // that both the state and the reset itself are arbitrary
 `ifndef SYNTHESIS
+  int unsigned check_edges = 0;
   logic checks_on = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (check_edges < 8) begin
+      check_edges <= check_edges + 1;
+    end
+    if (!rst_n && check_edges >= 8) begin
       checks_on <= 1'b1;
     end
   end
