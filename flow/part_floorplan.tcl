@@ -34,6 +34,13 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list 0 0 $core_width $core_height]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# synthesis buffers
+# their trees know nothing of placement: in G19 one bank's exchange enable
+# ran through three of them, each driving ten loads over 100 um, to -158.7 ps
+# at global route, so repair builds the trees from the placed loads instead;
+# the outline above still counts them, as synthesized
+remove_buffers
+
 # rows keep 1.08 um from the north and south edges, so the pins keep clear
 # of the outer rails and the straps reach every rail
 set pin_strip 1.08

@@ -56,53 +56,61 @@ proc strap_spans {layer_name y} {
   return $spans
 }
 
-# spreads pins evenly over [x0, x1] of the north or south edge, alternating
-# over the given vertical layers
-# A pin never lands under a supply strap of its layer: it takes the nearest
-# free track after the previous pin of that layer, so the order stays. Under
-# a strap the pin's track was closed, and the router left it sideways along
-# the edge (G17).
+# spreads pins over [x0, x1] of the north or south edge, alternating over the
+# given vertical layers
+# Each layer's pins are spread evenly over that layer's free tracks, those
+# that no supply strap of the layer closes, so the order stays and a stretch
+# beside a strap gets fewer pins. Under a strap a pin's track was closed, and
+# the router left it sideways along the edge (G17); moved just past the
+# strap, the pins crowded its routing cell (G19).
 proc place_edge_pins {names x0 x1 edge layers} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set y [expr {$edge eq "north" ? [ord::dbu_to_microns [$die yMax]] : [ord::dbu_to_microns [$die yMin]]}]
-  set count [llength $names]
-  set step [expr {($x1 - $x0) / double($count)}]
   foreach layer $layers {
-    set spans($layer) [strap_spans $layer $y]
-    set last($layer) -1.0
-  }
-  set placed {}
-  set index 0
-  foreach name $names {
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set pitch [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
-    set x [snap_to_track [expr {$x0 + ($index + 0.5) * $step}] $layer]
-    if {$x <= $last($layer) + $pitch / 2.0} {
-      set x [expr {$last($layer) + $pitch}]
-    }
-    set moved 1
-    while {$moved} {
-      set moved 0
-      foreach span $spans($layer) {
+    set spans [strap_spans $layer $y]
+    set tracks($layer) {}
+    set first [snap_to_track $x0 $layer]
+    for {set track 0} {$first + $track * $pitch <= $x1} {incr track} {
+      set x [expr {$first + $track * $pitch}]
+      if {$x < $x0} {
+        continue
+      }
+      set free 1
+      foreach span $spans {
         if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
-          set x [snap_to_track [lindex $span 1] $layer]
-          if {$x < [lindex $span 1]} {
-            set x [expr {$x + $pitch}]
-          }
-          set moved 1
+          set free 0
         }
       }
+      if {$free} {
+        lappend tracks($layer) $x
+      }
     }
-    if {$x > $x1 + $step} {
-      utl::error FLW 13 "no free track for pin $name between $x0 and $x1 um"
-    }
-    set last($layer) $x
-    set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] \
-      -pin_size [list $width 0.2] -force_to_die_boundary
-    lappend placed [list $name $x]
+    set names_on($layer) {}
+  }
+  set total [llength $names]
+  set index 0
+  foreach name $names {
+    lappend names_on([lindex $layers [expr {$index % [llength $layers]}]]) [list $name $index]
     incr index
   }
-  return $placed
+
+  set placed {}
+  foreach layer $layers {
+    set count [llength $names_on($layer)]
+    set free [llength $tracks($layer)]
+    if {$count > $free} {
+      utl::error FLW 13 "$count pins on $layer over $free free tracks between $x0 and $x1 um"
+    }
+    set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
+    foreach entry $names_on($layer) {
+      lassign $entry name index
+      set x [lindex $tracks($layer) [expr {int(($index + 0.5) * $free / $total)}]]
+      place_pin -pin_name $name -layer $layer -location [list $x $y] \
+        -pin_size [list $width 0.2] -force_to_die_boundary
+      lappend placed [list $name $x]
+    }
+  }
+  return [lsort -real -index 1 $placed]
 }
