@@ -376,6 +376,12 @@ order until every bank holds an even share, about 121 pins over 16.7 um. Their p
 north of their pins, so that these nets cross the macros on M5 and leave the
 channels to the banks' own nets.
 
+The M5 straps stop 0.4 to 0.8 um short of the die edges, and a pin in line
+with one could only be left sideways along the edge. The supply grid is
+therefore built before the pins, and each layer's pins are spread evenly over
+that layer's tracks that no strap closes within 2 um of the edge. The
+placer counts the pins, so every port register stands by its pin.
+
 The top is about 580 x 232 um (2.5:1). The four partitions sit in one row
 along the north edge with 8 um channels between them and at both ends
 (4 x 135 + 5 x 8 = 580 um). A strip of about 5 um between the partitions and
