@@ -450,6 +450,28 @@ routing. Area is the standard-cell area in the placed database.
      - not run
      - 47,433
      - 53.5%
+   * - G19
+     - khiva_part
+     - 00751ed
+     - global route, failed at the gate
+     - -158.7
+     - not reported
+     - -13.9
+     - 64
+     - not run
+     - 53,285
+     - 60.2%
+   * - G21
+     - khiva_part
+     - 127801b
+     - global route, passed the gate
+     - -55.2
+     - not reported
+     - -3.1
+     - 23
+     - not run
+     - 52,407
+     - 60.9%
    * - T6
      - khiva_oc
      - fde80d5 (branch of dcbfe0e), views of G7, four threads
@@ -507,5 +529,8 @@ The records below give the reports' own lines, the cause and the fix.
    e1_top_eco
    s2_top_signoff
    g6_partition_bit_columns
+   g7_partition_pins_and_channels
+   t6_top_regions_and_stations
+   g19_partition_pins_and_buffers
 
 Pictures of P5 and T4 after detailed placement and of DT1 after detailed routing are in ``images/``.
