@@ -75,6 +75,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+# the supply grid goes in before the pins, which keep off its straps
+source [file dirname [info script]]/top_pdn.tcl
+
 # north pins
 # each port straight above the partition pin that it feeds, on the same layer
 set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
@@ -123,14 +131,39 @@ place_edge_pins $load_out $row_west $row_east north {M7}
 set west [concat [bus_bits iss_valid] [bus_bits iss_ready] [bus_bits iss_pair] \
   pclk presetn [bus_bits apb_sel] [bus_bits apb_enable] [bus_bits apb_write] [bus_bits apb_addr] \
   [bus_bits apb_wdata] [bus_bits apb_rdata] [bus_bits apb_ready] [bus_bits apb_slverr]]
+# A pin in the band of a strap of its layer takes the next free track below
+# it, so the order stays.
 set west_top [expr {$part_y - 4.0}]
-set step [expr {($west_top - 4.0) / [llength $west]}]
+set west_bottom 4.0
+set step [expr {($west_top - $west_bottom) / [llength $west]}]
+foreach layer {M4 M6} {
+  set bands($layer) [strap_bands $layer 0.0]
+}
 set index 0
 foreach name $west {
   set layer [lindex {M4 M6} [expr {$index % 2}]]
   set pitch [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
-  set y [expr {$west_top - ($index + 0.5) * $step}]
-  set y [expr {$pitch / 4.0 + round(($y - $pitch / 4.0) / $pitch) * $pitch}]
+  set y [snap_to_track [expr {$west_top - ($index + 0.5) * $step}] $layer]
+  if {[info exists last($layer)] && $y >= $last($layer) - $pitch / 2.0} {
+    set y [expr {$last($layer) - $pitch}]
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach band $bands($layer) {
+      if {$y > [lindex $band 0] && $y < [lindex $band 1]} {
+        set y [snap_to_track [lindex $band 0] $layer]
+        if {$y > [lindex $band 0]} {
+          set y [expr {$y - $pitch}]
+        }
+        set moved 1
+      }
+    }
+  }
+  if {$y < $pin_strip} {
+    utl::error FLW 15 "no free track for west pin $name above $pin_strip um"
+  }
+  set last($layer) $y
   set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
   place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size [list 0.2 $width] -force_to_die_boundary
   incr index
@@ -144,17 +177,17 @@ place_edge_pins $south_centre [expr {$centre - 10.0}] [expr {$centre + 10.0}] so
 set load_in [concat [bus_bits ldret_in_valid] [bus_bits ldret_in_data]]
 place_edge_pins $load_in $row_west $row_east south {M5 M3}
 
+# the supply pins of the grid are left out of the count
 set total [expr {[llength $placed] + [llength $control] + [llength $load_out] + [llength $west] + [llength $south_centre] + [llength $load_in]}]
-if {$total != [llength [$block getBTerms]]} {
-  utl::error FLW 12 "$total pins placed of [llength [$block getBTerms]]"
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_pins
+  }
 }
-
-# taps
-tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo -halo_width_y $halo
-
-source [file dirname [info script]]/top_pdn.tcl
+if {$total != $signal_pins} {
+  utl::error FLW 12 "$total pins placed of $signal_pins"
+}
 
 swap_scan_flops $block
 global_connect
