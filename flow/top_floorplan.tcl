@@ -122,7 +122,15 @@ foreach port [$block getBTerms] {
 # over the partitions so the bus crosses them straight north
 set centre_channel [expr {[lindex $part_x 2] - $channel}]
 place_edge_pins $control [expr {$centre_channel + $halo}] [expr {[lindex $part_x 2] - $halo}] north {M5 M3}
-set load_out [concat [bus_bits ldret_out_valid] [bus_bits ldret_out_data]]
+# each valid bit sits at the middle of its bus, because it enables the clock
+# gates of every 64-bit group across the row; from the west end the farthest
+# gate lay 440 um away
+proc valid_in_middle {valid data} {
+  set bits [bus_bits $data]
+  set half [expr {[llength $bits] / 2}]
+  return [concat [lrange $bits 0 [expr {$half - 1}]] [bus_bits $valid] [lrange $bits $half end]]
+}
+set load_out [valid_in_middle ldret_out_valid ldret_out_data]
 set row_west [lindex $part_x 0]
 set row_east [expr {[lindex $part_x 3] + $part_width}]
 place_edge_pins $load_out $row_west $row_east north {M7}
@@ -174,7 +182,7 @@ foreach name $west {
 # under the partition columns
 set south_centre [concat [bus_bits scan_en] [bus_bits scan_in] clk rst_n [bus_bits scan_out]]
 place_edge_pins $south_centre [expr {$centre - 10.0}] [expr {$centre + 10.0}] south {M5 M3}
-set load_in [concat [bus_bits ldret_in_valid] [bus_bits ldret_in_data]]
+set load_in [valid_in_middle ldret_in_valid ldret_in_data]
 place_edge_pins $load_in $row_west $row_east south {M5 M3}
 
 # the supply pins of the grid are left out of the count
