@@ -96,6 +96,47 @@ if {![info exists last_flop] || [dict get $domains $last_flop] ne "pclk"} {
   utl::error FLW 14 "scan_out\[5\] does not end the pclk chain"
 }
 
+# repeaters on the broadcast nets
+# every net from a top cell to partition pins, and every read net of the
+# uniform macros, whose pins have no load limit, gets a repeater at least
+# every 150 um, about the shortest span at which the resizer's buffers add no
+# delay (it warns below 151 um). Without it one driver ran up to 168 fF of
+# wire to a far partition at global route (uni_data to u_part3 691.5 ps,
+# wr_select to u_part0 142.8 ps with 427 ps of slew at the pin).
+estimate_parasitics -placement
+set broadcast {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set to_partition 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    } elseif {[[[$iterm getInst] getMaster] getName] eq "khiva_part"} {
+      set to_partition 1
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  if {[$driver getName] eq "fakeram_256x64" || ($to_partition && ![$driver isBlock])} {
+    dict set broadcast [$net getName] 1
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $broadcast [$net getName]]} {
+    lappend held [get_nets [$net getName]]
+  }
+}
+set_dont_touch $held
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
+unset_dont_touch $held
+global_connect
+utl::info FLW 67 "broadcast: [dict size $broadcast] nets with repeaters"
+
 write_stage 3_gpl
 run_checks $out_dir/reports/3_gpl.checks.txt
 report_stage 3_gpl
