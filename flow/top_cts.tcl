@@ -578,6 +578,45 @@ report_checks -path_delay max -scenes ss -group_path_count 20 -format end >> $cl
 # setup at the slow corner and hold at the fast one, with both loaded
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 20
+
+# scan chain heads
+# the first flops of the clk chains lie in the exchange, clocked up to 130 ps
+# after the mean register arrival at ff, while scan_in keeps a 0 ps minimum
+# delay from the mean; the global route's clock wires moved that skew by up to
+# 90 ps against the M5 estimate here (u_exchange/input_data[456]/SI +10 ps here,
+# -78.5 ps at global route), so the nets from the scan_in ports to their first
+# flops alone are repaired again with 90 ps of hold margin
+set head_nets {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set pending [list [$bterm getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    dict set head_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![dict exists $head_nets [$output getName]]} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $head_nets [$net getName]]} {
+    lappend held [get_nets [$net getName]]
+  }
+}
+set_dont_touch $held
+repair_timing -hold -hold_margin 90 -max_utilization 70
+unset_dont_touch $held
+utl::info FLW 83 "scan chain heads: [dict size $head_nets] nets repaired with 90 ps of hold margin"
 detailed_placement
 check_placement -verbose
 
