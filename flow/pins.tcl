@@ -56,34 +56,6 @@ proc strap_spans {layer_name y} {
   return $spans
 }
 
-# y ranges of a layer's supply straps that end within 2 um of the west or
-# east edge at x, for pins on that edge; each is widened by 2 um and one
-# track on each side, because the floorplan check counts a pin within 2 um
-# of a strap of its layer as blocked
-proc strap_bands {layer_name x} {
-  set block [ord::get_db_block]
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set margin [expr {2.0 + [ord::dbu_to_microns [$layer getPitch]]}]
-  set reach [ord::microns_to_dbu 2.0]
-  set x [ord::microns_to_dbu $x]
-  set bands {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne $layer || [$box xMin] > $x + $reach || [$box xMax] < $x - $reach} {
-          continue
-        }
-        lappend bands [list [expr {[ord::dbu_to_microns [$box yMin]] - $margin}] \
-          [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]]
-      }
-    }
-  }
-  return $bands
-}
-
 # spreads pins over [x0, x1] of the north or south edge, alternating over the
 # given vertical layers
 # Each layer's pins are spread evenly over that layer's free tracks, those

@@ -2,6 +2,34 @@ source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/pins.tcl
 
+# y ranges of a layer's supply straps that end within 2 um of the west or
+# east edge at x, for pins on that edge; each is widened by 2 um and one
+# track on each side, because the floorplan check counts a pin within 2 um
+# of a strap of its layer as blocked
+proc strap_bands {layer_name x} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set margin [expr {2.0 + [ord::dbu_to_microns [$layer getPitch]]}]
+  set reach [ord::microns_to_dbu 2.0]
+  set x [ord::microns_to_dbu $x]
+  set bands {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer || [$box xMin] > $x + $reach || [$box xMax] < $x - $reach} {
+          continue
+        }
+        lappend bands [list [expr {[ord::dbu_to_microns [$box yMin]] - $margin}] \
+          [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]]
+      }
+    }
+  }
+  return $bands
+}
+
 read_physical
 read_views
 read_verilog $::env(NETLIST)
@@ -29,6 +57,11 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 source $platform_dir/openRoad/make_tracks.tcl
+
+# synthesis buffers
+# their trees know nothing of placement (see the partition's floorplan), so
+# repair builds them from the placed loads
+remove_buffers
 
 # rows keep 1.08 um from every edge, clear of the pins
 set pin_strip 1.08

@@ -206,7 +206,11 @@ if {$highest <= 0} {
 } elseif {$highest > $top_level} {
   fail "signal routing reaches [[$tech findRoutingLayer $highest] getName], above $top_layer"
 }
+# the top's supply pins stand on its M9 mesh, above the signal layers
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] {
       set layer [$shape getTechLayer]
