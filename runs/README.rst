@@ -505,6 +505,39 @@ routing. Area is the standard-cell area in the placed database.
      - not run
      - 40,500
      - 51.7%
+   * - T7
+     - khiva_oc
+     - 6961963, views of G21, four threads
+     - global route
+     - -119.2
+     - not reported
+     - -78.5 (FF)
+     - 0
+     - not run
+     - not reported
+     - not reported
+   * - T8
+     - khiva_oc
+     - 96985eb, views of G21, four threads
+     - global route
+     - -84.3
+     - not reported
+     - -80.0 (FF)
+     - 0
+     - not run
+     - not reported
+     - not reported
+   * - GT3
+     - khiva_oc
+     - b06ef64, views of G21
+     - global route
+     - -105.6
+     - -205.0 (placement parasitics)
+     - -65.5 (FF)
+     - 0
+     - not run
+     - 40,405
+     - 51.8%
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -532,5 +565,6 @@ The records below give the reports' own lines, the cause and the fix.
    g7_partition_pins_and_channels
    t6_top_regions_and_stations
    g19_partition_pins_and_buffers
+   t7_top_pins_and_broadcasts
 
 Pictures of P5 and T4 after detailed placement and of DT1 after detailed routing are in ``images/``.
