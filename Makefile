@@ -32,7 +32,7 @@ OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
 .PHONY: place part-place top-place part-gpl part-abstract synth top-synth clean-part clean-top FORCE
-.PHONY: part-cts part-route part-final top-cts top-route top-eco top-final top-database
+.PHONY: part-cts part-route part-eco part-final top-cts top-route top-eco top-final top-database
 
 place: part-place top-place
 part-gpl: $(PART)/3_gpl.odb
@@ -42,6 +42,7 @@ top-place: $(TOP)/6_dpl.odb
 synth: $(PART)/1_synth.v $(TOP)/1_synth.v
 part-cts: $(PART)/7_cts.odb
 part-route: $(PART)/9_drt.odb
+part-eco: $(PART)/9_eco.odb
 part-final: $(PART)/6_final.gds
 top-synth: $(TOP)/1_synth.v
 top-cts: $(TOP)/7_cts.odb
@@ -111,9 +112,14 @@ $(PART)/inputs/drt.route.md5: $(PART)/8_grt.odb $(PART_CONSTRAINTS) $(COMMON) fl
 $(PART)/9_drt.odb: $(PART)/inputs/drt.route.md5
 	$(call run,9_drt,$(PART),env IN_DB=$(PART)/8_grt.odb $(ROUTE_ENV),$(OPENROAD) flow/detail_route.tcl)
 
-$(PART)/inputs/final.route.md5: $(PART)/9_drt.odb $(PART_CONSTRAINTS) $(COMMON) flow/finish.tcl FORCE
+# timing repair on the routed partition, routing again only what it changes
+$(PART)/inputs/eco.route.md5: $(PART)/9_drt.odb $(PART_CONSTRAINTS) $(COMMON) flow/eco.tcl FORCE
+$(PART)/9_eco.odb: $(PART)/inputs/eco.route.md5
+	$(call run,9_eco,$(PART),env IN_DB=$(PART)/9_drt.odb $(ROUTE_ENV),$(OPENROAD) flow/eco.tcl)
+
+$(PART)/inputs/final.route.md5: $(PART)/9_eco.odb $(PART_CONSTRAINTS) $(COMMON) flow/finish.tcl FORCE
 $(PART)/6_final.odb: $(PART)/inputs/final.route.md5
-	$(call run,10_final,$(PART),env IN_DB=$(PART)/9_drt.odb $(ROUTE_ENV),$(OPENROAD) flow/finish.tcl)
+	$(call run,10_final,$(PART),env IN_DB=$(PART)/9_eco.odb $(ROUTE_ENV),$(OPENROAD) flow/finish.tcl)
 
 $(PART)/6_final.def $(PART)/6_final.spef: $(PART)/6_final.odb ;
 

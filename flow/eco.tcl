@@ -63,27 +63,15 @@ foreach inst $locked {
 }
 check_placement
 
-# the clock wires stay, but for leaves whose sinks were resized or moved
+# cells added and resized, for the record
 set added 0
 set resized 0
-set clock_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $routed $name]} {
     incr added
-    continue
-  }
-  lassign [dict get $routed $name] master location orient
-  if {$master ne [[$inst getMaster] getName]} {
+  } elseif {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
-  } elseif {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      dict set clock_nets [$net getName] 1
-    }
   }
 }
 set removed [expr {[dict size $routed] + $added - [llength [$block getInsts]]}]
@@ -91,30 +79,26 @@ utl::info FLW 80 "eco: $added cells added, $resized resized, $removed removed"
 puts $handle "cells added $added, resized $resized, removed $removed"
 record_slack $handle repaired
 
-# every signal net is routed again: on the top, an incremental global route
-# of the 9,755 repaired nets ran over 20 minutes, and the detailed router,
-# keeping the other wires, took 12 minutes at four threads for a tenth of its
-# first pass; the clock tree keeps its wires, so the repair's hold figures stand
-set unrouted 0
+# every wire goes, and the design is routed again as in the routing stages
+# The router keeps no wire that lies off its new guides: with the repaired
+# nets alone unrouted and a full global route, the detailed route's first
+# pass reached 1,175,435 markers at half way (E2b), and the incremental
+# global route of those 1,093 nets was still in its rounds after 15 minutes
+# (E2a). The partition routed from scratch in 43 minutes with no marker (D3).
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {[$net getSigType] ne "CLOCK" || [dict exists $clock_nets [$net getName]]} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr unrouted
   }
 }
-utl::info FLW 82 "eco: [dict size $clock_nets] clock nets and [expr {$unrouted - [dict size $clock_nets]}] signal nets to route again"
 set top_layer [expr {$design eq "khiva_part" ? "M6" : "M7"}]
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-$top_layer 0.1
+set_routing_layers -signal M2-$top_layer
 pin_access
-global_route -congestion_iterations 20 -allow_congestion -verbose \
+global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $out_dir/reports/9_eco.congestion.rpt
 
-set_routing_layers -signal M2-$top_layer
 detailed_route -droute_end_iter 16 -verbose 1 \
   -output_drc $out_dir/reports/9_eco.drc.rpt
 

@@ -227,12 +227,12 @@ Known weaknesses:
   write-back section of the interface specification counts delivered
   pairs.
 - From the random start `+verilator+seed+3 +verilator+rand+reset+2`, every
-  run of the bench stops at 2 ns on the assertion "exchange return to
+  run of the bench stopped at 2 ns on the assertion "exchange return to
   source 1" in partition 0's `oc_xbar`, during the random inputs ahead of
-  the first reset, with or without commit 84f46d2. Of 276 extra runs (seeds
-  13 to 32 of every test, and seeds 6, 9 and 12 of every test from three
-  random starts) these 12 are the only failures. From starts 5 to 8 the 144
-  runs at seeds 6, 9 and 12 pass.
+  the first reset: the random state of the reset pipeline made the
+  partition's reset low for an edge. Since commit 3e871a8 the assertions
+  start at a reset seen after the first eight edges, and the 36 runs of
+  seeds 6, 9 and 12 of every test from that start pass.
 - The partition is about 37,500 cells at synthesis, against the estimate
   of 24,000, because of the crossbar into the entry storage, and that
   crossbar fills the partition's routing (67.5% of the global route's
@@ -292,11 +292,14 @@ The top is floorplanned and placed with the partition's views written from
 its placed database. Its clock tree and routing use the views written from
 the partition's clock tree stage, so that the top is built while the
 partition is routed. The top's repair stage (`make top-eco`), its finish and
-its sign-off use the views written from the routed partition. The repair
-stage extracts the routed top, repairs slew, load, setup and hold, and
-routes every signal net again, keeping the clock tree's wires. The LEFs of
-the placed and the routed partition must be identical, and the build stops
-if they are not.
+its sign-off use the views written from the routed partition. Each level has
+a repair stage on its routed database (`make part-eco`, `make top-eco`): it
+extracts the routed wires, repairs slew, load, setup and hold, legalizes
+only the new and resized cells, and routes the whole level again with the
+routing stages' settings. Rerouting only the repaired nets was tried on the
+partition and did not serve (record E2 in `runs/`). The LEFs of the placed
+and the routed partition must be identical, and the build stops if they are
+not.
 
 ## Tests
 
@@ -309,7 +312,8 @@ levels, the partition's flow through global placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), a case that plants each of those four faults and
 requires the checks to catch it, the floorplan check on the placed partition
-and on a case with one macro lifted off the south edge (which must fail), and
+and on two cases that must fail (one macro lifted off the south edge, one
+pin moved under a supply strap), and
 `signoff run --early` at both levels. At the top, the early run has no
 partition views in CI, so paths into the partitions are not judged there (its
 notes say so). It ends with a line `ci: N passed, N failed`.
