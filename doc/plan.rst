@@ -408,6 +408,10 @@ each ``fakeregfile_128x64`` counts 1.5 mW and each ``fakeram_256x64`` 2 mW.
 The limit of 2.5% per rail is shared as 0.5% inside a partition and 2.0% at
 the top, because the two levels' drops add.
 
+The top's M5 straps end at least 2.5 um below the partitions' south edges
+and do not run in the strip above them, so that no partition pin faces a
+strap end.
+
 Clock and scan
 --------------
 

@@ -472,6 +472,39 @@ routing. Area is the standard-cell area in the placed database.
      - not run
      - 52,407
      - 60.9%
+   * - D3
+     - khiva_part
+     - 127801b
+     - detailed route
+     - -118.9 (extracted)
+     - -17,554
+     - -11.0 (FF, extracted)
+     - 23 (G21)
+     - 0 markers
+     - 52,407
+     - 60.9%
+   * - E2c
+     - khiva_part
+     - 39806d7
+     - repair, routed again, finish
+     - -48.4 (extracted)
+     - -796.3
+     - +0.4 (FF)
+     - not reported
+     - 0 markers
+     - 53,084
+     - 61.2%
+   * - S3
+     - khiva_part
+     - c34b518 on E2c
+     - signoff
+     - -68.3
+     - -2,327
+     - +6.0
+     - 
+     - drc and lvs pass
+     - 53,084
+     - 
    * - T6
      - khiva_oc
      - fde80d5 (branch of dcbfe0e), views of G7, four threads
@@ -566,5 +599,6 @@ The records below give the reports' own lines, the cause and the fix.
    t6_top_regions_and_stations
    g19_partition_pins_and_buffers
    t7_top_pins_and_broadcasts
+   d3_partition_route_and_repair
 
-Pictures of P5 and T4 after detailed placement and of DT1 after detailed routing are in ``images/``.
+Pictures of P5 and T4 after detailed placement, of DT1 after detailed routing and of the partition's final database of E2c (``khiva_part_routed.png``) are in ``images/``.

@@ -10,145 +10,107 @@ the register file and carries the L1 load-return bus from south to north in
 two cycles. The design is a top level, `khiva_oc`, and four copies of one
 hardened partition, `khiva_part`, each serving four lanes.
 
-![khiva_oc after detailed routing (run DT1): the four partitions along the north edge, crossed on M7, the top logic below them](runs/images/khiva_oc_routed.png)
+![khiva_part after detailed routing and repair (run E2c): the register file macro row along the south edge with its bank channels, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
-The design is **not signed off**. Both levels were routed to GDS once (D2
-and DT1) and had a first full `signoff` run (S1 for the partition, S2 for the
-top), which failed. Every miss stands in `signoff/pending` with its figure.
-Since then the partition's floorplan and placement were reworked and judged
-at global route (G7 to G17), and the top's placement (T6, GT2); none of these
-has been routed yet, because no partition global route has met the flow's
-gate before detailed routing (at most 50 overflows). The latest routed
-databases are therefore still those of D2 and DT1, built on an earlier
-flow.
+The design is **not signed off**. The partition is routed with no router
+marker, and its sign-off run (S3) passed every check, DRC, LVS and the
+netlist simulations among them, except three: it misses setup by 68.3 ps at
+SS, the slew limit on 20 pins and its 0.5% share of the IR drop (0.854%).
+Ten checks of S3 failed only on pending rows that had nothing left under
+them, and those rows were removed. The top was
+rebuilt on the new partition to global route (GT3: no overflow, setup
+-105.6 ps at SS, hold -65.5 ps at FF). Its detailed route was started at
+four threads and had not finished when this was written, so the top's last
+routed database and sign-off run are still DT1 and S2, on an earlier flow.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock `clk` at SS, placed, khiva_part | 1.0 ns, WNS >= 0 | +5.9 ps | P5, e41e7d9 |
-| Clock `clk` after the clock tree, khiva_part | setup at SS, hold at FF >= 0 | +5.0 ps, +9.6 ps | C3, e41e7d9 |
-| Clock `clk` after global routing, khiva_part | setup at SS, hold at FF >= 0 | -383.4 ps, -12.7 ps | G5, d651ed7 |
-| Clock `clk` after global routing, khiva_part, read net repeaters | setup at SS, hold at FF >= 0 | -81.1 ps, -13.1 ps (overflow 1,788) | G16, flow of 7395e8e without its second global placement |
-| Clock `clk` after global routing, khiva_part, committed flow | setup at SS, hold at FF >= 0; overflow 0 | -153.3 ps, -8.3 ps; overflow 98 | G17, 7395e8e |
-| Clock `clk` after global routing, khiva_oc | setup at SS, hold at FF >= 0 | -200.1 ps, -50.6 ps, overflow 0 | GT2, b01ce3e with G16's views |
-| Partition register clock insertion (mean, SS) | as low as the tree allows | 328.4 ps (SLVT tree) | G16 |
-| Clock `clk` at SS, placed, khiva_oc | 1.0 ns, WNS >= 0 | +3.8 ps | T4, e168c74 |
-| Clock `clk` after detailed routing, khiva_oc | setup at SS, hold >= 0 | -291.9 ps, -45.1 ps (placement parasitics) | DT1, d651ed7 |
-| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, 3014ea9 |
-| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, 3014ea9 |
-| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, 3014ea9 |
-| Shuffled operands | at most 9 cycles | 8 | bench, all runs, 3014ea9 |
-| Write-back to readable | at most 4 cycles | 4 | bench, all runs, 3014ea9 |
-| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, 3014ea9 |
-| Partition utilization at floorplan | 48% | 47.9% cells and macros, 48.4% with taps (135 x 117.72 um) | P5 |
-| SLVT share of cells | at most 28% | 11.8% partition (G16), 3.2% top (GT2) | G16, GT2 |
-| Partition cells (synthesis) | lock plans 48,000 | 37,555 | f387b90 |
-| Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
-| Clock `clk` after detailed routing, khiva_part, signoff | setup and hold at SS, TT, FF >= 0 | setup -702 ps (FF), -698 ps (SS); hold -19.9 ps (TT) | S1, 4c53ea3 on D2 (93d8fc3) |
-| Clock `clk` after detailed routing, khiva_oc, signoff | setup and hold at SS, TT, FF >= 0 | setup -596.4 ps (SS); hold -155.4 ps (SS), -140.4 ps (FF) | S2, 4c53ea3 on DT1 with D2's views |
+| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -68.3 ps (SS, 186 endpoints), hold +6.0 ps | S3, c34b518 on E2c (39806d7) |
+| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -48.4 ps, +0.4 ps | E2c, 39806d7 |
+| Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -55.2 ps, -3.1 ps; overflow 23 | G21, 127801b |
+| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -105.6 ps, -65.5 ps; overflow 0 | GT3, b06ef64 with G21's views |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -596.4 ps (SS); hold -155.4 ps (SS), -140.4 ps (FF) | S2, 4c53ea3 on DT1 with D2's views |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition 20 pins over the slew limit, worst 0.382 ns (S3); top 1,347 pins (S2) | S3, S2 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S3); top 1 marker and 40 DRC markers (DT1, S2) | S3, S2 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.854% VSS, 0.817% VDD (S3); top 1.43% VSS, 1.33% VDD (S2) | S3, S2 |
+| Partition power, workload | estimate | 75.5 mW | S3 |
+| Partition register clock insertion | as low as the tree allows | 138.8 ps (register file read clocks) to 397.7 ps at SS; 296.1 ps of latency in the views | E2c |
 | Flat timing, both levels, extracted | setup and hold >= 0 | setup -695.2 ps (SS, inside u_part1), -609.0 ps across the boundary; hold -163.0 ps (SS, scan_out[5]) | `make flat-timing` on S1 and S2 outputs |
-| Detailed route markers | none | 492 partition (D2), 1 top (DT1) | D2, DT1 |
-| Static IR drop | 0.5% partition, 2.0% top | top 1.43% VSS, 1.33% VDD; partition not computed (its workload failed on the netlist) | S2, S1 |
+| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S3 |
+| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S3 |
+| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S3 |
+| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S3 |
+| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S3 |
+| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S3 |
+| Partition utilization at floorplan | 48% | 47.9% cells and macros as synthesized (135 x 117.72 um); 46.5% once the synthesis buffers are removed | G21 |
+| Partition outline | at most 16,000 um2 | 15,892 um2 | S3 (goals) |
+| SLVT share of cells | at most 28% | 10.0% partition (E2c), 3.1% top (GT3) | E2c, GT3 |
+| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S3 |
+| Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
 
-Latency figures are the largest seen in their runs, measured at the ports.
-The placed timing is at SS with ideal clocks, 5% derates, the uncertainties,
-scan flops and clock gates, and parasitics estimated from placement. After
-the clock tree, clocks are propagated; the routed figures use the global
-route's parasitics (G5) or, for DT1, the flow's placement estimate, not
-extraction. They are flow figures, not sign-off ones.
+Latency and throughput figures are the largest seen in the bench's runs,
+measured at the ports. Flow figures (global route, extracted after repair)
+come from the flow's own reports; sign-off figures from `signoff run`.
+Figures on paths through the register files and uniform memories rest on
+their typical-only models and are estimates.
 
 ## Status
 
 Closed: the specification, plan and design review; the reference model, the
-RTL of both levels and the bench (all twelve runs pass); sizing at five
-collector entries; constraints by level and mode; the flow through detailed
-placement at both levels; the partition's clock tree with the register files
-clocked from their own buffers (run C3: setup +5.0 ps at SS, hold +9.6 ps at
-FF, placement parasitics); the top's clock tree balanced against the
-partition's latency (CT1) and the top's detailed route (DT1, one router
-marker); the scan shift, four-state, flat timing and target scripts with
-their bad-input cases; CI; both levels to GDS and a first full `signoff`
-run at each level (S1, S2); the scan shift and four-state simulations on the
-final databases of D2 and DT1 (all 8 and 38 chains, no unknown control
-output).
+RTL of both levels and the bench (all twelve runs pass at both levels); sizing
+at five collector entries; constraints by level and mode; the flow of both
+levels through global route; the partition's detailed route and its repair
+stage (D3, E2c: no router marker); at the partition, sign-off's structure,
+constrained, equiv, rtl, gatesim, power, clocks, routing, drc, lvs,
+crossings, grid, macros, coverage and mutants checks (S3); the scan shift,
+four-state, flat timing and target scripts with their bad-input cases; CI.
 
 Open:
 
-- The partition's clock tree stage left the clocks of the four upper
-  register file macros open in D2, which S1's structure, constrained, equiv,
-  rtl and power checks found. The stage is fixed and now stops on any open
-  register file clock; the partition was rebuilt through global route with
-  it (G7 to G17), but not routed or signed off.
-- The partition's routing load. Its SRAM read data (512 nets of 37 loads,
-  31% of the wire) crowds the bank channels and the crossbar band, so the
-  detailed route takes over three hours and leaves 492 markers after sixteen
-  iterations (D2), and the detoured nets give -0.70 ns of setup and 810 slew
-  violations at SS (S1). The reworked floorplan and the read net repeaters
-  bring global route setup to -81.1 ps but leave 1,788 overflows over the
-  crossbar (G16); a second global placement after repair brings the
-  overflow to 98 with setup -153.3 ps on one output path (G17, the
-  committed flow), still above the flow's gate of 50 overflows.
-- The top's setup (-596.4 ps in S2) comes from the partition's read data
-  through its views, the broadcast commands to the far partitions and the
-  load-return station placement; its hold misses (-155.4 ps) are on scan
-  paths across clock gates in the exchange. The repair stage (E1) cleared
-  hold in its estimate but was stopped in its detailed route.
-- The RTL's assertions fire from a random start before the first reset, so
-  the netlist simulations of both levels fail (S1, S2).
-- The configuration entries for scan (`[[inserted]]`), the unread APB
-  address bits and the top's clock crossings were added after S1 and S2.
-  Rerun alone (S1b, S2b), they clear structure, equiv, rtl and crossings at
-  the top and leave only the open macro clocks at the partition.
-- The targets script on the final databases, and IR drop at the partition
-  (no power figure there). Flat timing ran on S1's and S2's outputs and fails
-  on the misses above.
+- Partition setup (-68.3 ps at SS in S3). The repair stage reached +1.3 ps
+  in its estimate, and routing the partition again lost it; the worst path
+  is a write mask select that repair strung along the register file's pin
+  edge. A second repair round and a repair that routes only what it changes
+  are open (E2a and E2b show why the latter failed).
+- Partition slew (20 pins) and IR drop (0.854% against 0.5%, worst on a
+  register file).
+- The top's detailed route on the new partition, its repair stage on the
+  routed partition's views, its sign-off, and the flat timing, bus plan,
+  pin table and targets on both final databases. The top's figures in the
+  table above from S2 and DT1 are from the earlier flow.
+- Release 1.0 and `make handoff` on the final databases.
 
-Since the first full pass:
+Changes since the partition's global route G17 (records G19 to G21, T7, T8,
+GT3, D3 and E2 in `runs/`):
 
-- The assertions in `oc_bank_sched` and `oc_xbar` start at the first reset
-  (commit 992d695), the cause of the netlist simulations' failures in S1 and
-  S2. The bench passes on the RTL; the netlist simulations have not been run
-  again.
-- `make handoff` builds every hand-off view from the routed databases; its
-  recipe was run by hand on D2 and DT1, not through make.
-- `doc/` holds the integration notes, the partition's abstract and budgets,
-  the north-edge pin order and the bus plan. The pin table and the bus table
-  are generated from DT1's database and from the flat run on S1 and S2, by
-  `make pin-order` and `make bus-plan`; the bus plan's generator fails,
-  because the flat run has no figure for the issue bus.
-- The partition floorplan by bit columns (G6, record in `runs/`) and its
-  design review. The congestion it met lies in the middle of the partition,
-  where the selects and the write data crossed it.
-- `make targets` on the final databases fails on the summed IR drop (no
-  partition figure) and on the flat clock spread; utilization, channels and
-  the SLVT share pass.
-- The partition's south pins are placed by the logic they feed, the bank
-  channels are 16.92 um wide, and the 512 register file read nets get
-  repeaters at a 60 um wire length limit (records G7 to G17 in `runs/`).
-  The global route overflow fell from 1,172 (G7, the flow of D2 with the
-  clock fix) to 92 (G15), and setup at global route rose from -471.5 ps to
-  -81.1 ps with the repeaters (G16), whose overflow is 1,788 over the
-  crossbar. A second, routability-driven global placement after repair took
-  the overflow to 98 with setup -153.3 ps and hold -8.3 ps (G17, the
-  committed flow of 7395e8e). The clock tree is built of SLVT buffers (328.4 ps of mean
-  insertion at SS in G16, against 395.9 ps with LVT in G9).
-- The top's placement follows its data flow (region guides, load-return
-  stations under their pins), its scan chains run by clock gate, and the
-  `pclk` chain's scan ports are timed against `pclk`. Each 64-bit group of
-  a load-return station has its own clock gate (RTL change, commit
-  b01ce3e, reason in the commit and in the record of CT2). At global route
-  (GT2) the top has no overflow, setup -200.1 ps and hold -50.6 ps, against
-  -480.8 ps and -167.8 ps in GT1.
-- The partition's views give every input a 320 ps transition limit, and the
-  flat timing script times the issue bus, which the bus plan needs.
+- The partition's pins keep off the supply straps (72 pins had stood in line
+  with one), its placement counts the pins (the operand registers stood up
+  to 96 um from them), and its 3,094 synthesis buffers are removed before
+  placement. Global route overflow fell from 98 (G17) to 23, routing usage
+  from 61% to 48%, and the detailed route from 3 h 16 min with 492 markers
+  (D2) to 43 min with none (D3).
+- The top's pins keep off its straps, its M5 straps stop 2.5 um short of
+  the partitions' pin edges (design review row W2), the load-return valid
+  pins stand at the middle of their buses, the broadcast nets get repeaters,
+  and the scan chain heads get hold margin (GT3).
+- The assertions start at a reset seen once the reset pipeline has filled
+  (commit 3e871a8): the 36 runs from the random start that had stopped on an
+  assertion now pass, and so do the partition's netlist simulations (S3).
+- The bench's write-back stimulus fault at seed 14 is fixed (84f46d2), and
+  the interface specification counts delivered pairs in the warp
+  scheduler's bank limit.
 
-RTL freeze: the RTL of commit f387b90 was frozen. It has changed twice
+RTL freeze: the RTL of commit f387b90 was frozen. It has changed three times
 since, each for a reason named in its commit: the assertions start at the
-first reset (992d695, netlist simulations of S1 and S2), and each 64-bit
-group of a load-return station has its own clock gate (b01ce3e, the top's
-clock tree stage CT2). Measured at floorplan, after scan insertion (the floorplan logs of
+first reset (992d695, netlist simulations of S1 and S2), each 64-bit group of
+a load-return station has its own clock gate (b01ce3e, the top's clock tree
+stage CT2), and the assertions wait until the reset pipeline has filled
+(3e871a8, a random start of the bench). The last of these leaves the
+synthesized partition netlist unchanged (same md5). Measured at floorplan, after scan insertion (the floorplan logs of
 the partition's P5 and the top's T4 runs):
 
 | Level | Cells | Cell area | Macro area | Outline |
@@ -226,36 +188,27 @@ Known weaknesses:
   empty pair accepted at edge 2275). The bench now leaves them out, and the
   write-back section of the interface specification counts delivered
   pairs.
-- From the random start `+verilator+seed+3 +verilator+rand+reset+2`, every
-  run of the bench stopped at 2 ns on the assertion "exchange return to
-  source 1" in partition 0's `oc_xbar`, during the random inputs ahead of
-  the first reset: the random state of the reset pipeline made the
-  partition's reset low for an edge. Since commit 3e871a8 the assertions
-  start at a reset seen after the first eight edges, and the 36 runs of
-  seeds 6, 9 and 12 of every test from that start pass.
 - The partition is about 37,500 cells at synthesis, against the estimate
-  of 24,000, because of the crossbar into the entry storage, and that
-  crossbar fills the partition's routing (67.5% of the global route's
-  capacity in G5).
+  of 24,000, because of the crossbar into the entry storage; that crossbar
+  takes most of the partition's routing (47.9% of the global route's
+  capacity in G21, 61.1% before its synthesis buffers were removed).
 - The top's clock tree and routing use the partition's views from its
-  clock tree stage, not from the routed partition; the top was balanced to
-  346.2 ps of partition latency at SS.
+  clock tree stage, not from the routed partition; GT3 was balanced to
+  297.3 ps of partition latency at SS, and the routed partition's views give
+  296.1 ps.
 - The top's flow sessions leave `scan_en` free, so its paths into the APB
-  registers show as the worst setup there (-255.1 ps in CT1); the sign-off
-  modes hold it by case analysis.
-- The top's crossing constraints count `scan_en`'s input delay from the
-  register clock latency while the crossing's maximum delay ignores it, so
-  the flow's free `scan_en` reaches the `pclk` registers' scan enables as a
-  false miss; the partition's inputs carry no transition limit, so long
-  command nets such as `wr_row` reached 3.5 ns of slew at a trial global
-  route of the top.
-- The top's clock taps are set with placement estimates and moved by up to
-  64 ps in a trial global route; a routed leaf of the exchange's tree
-  detoured to 311 um there.
+  registers can show as setup misses there; the sign-off modes hold it by
+  case analysis.
+- The repair stage routes the whole level again, which cost the partition
+  the setup that its repair had reached (+1.3 ps estimated, -48.4 ps
+  extracted after routing, E2c).
+- The repair stage's own record `reports/9_eco.timing.txt` is overwritten by
+  the stage report of the same name; its figures are in the stage's log.
 - In the flat run on placed databases (estimated parasitics, ideal clocks),
   an inverter at the top drove a partition's `hold_select` pin with a
-  1.06 ns slew that the partition's view hides; it has not been judged again
-  on the fenced partition.
+  1.06 ns slew that the partition's view hides; the partition's views now
+  give every input a 320 ps transition limit, but the flat run has not been
+  repeated.
 
 ## Layout of the repository
 
