@@ -99,6 +99,10 @@ them; they were removed. Open:
 - IR: the worst drop lies on ``u_bank2/u_sram_lo/u_macro``. Not analysed
   further.
 
+On the final database, ``make scan-sim-part`` traced and shifted all eight
+chains (749 or 750 flops each) and passed, and ``make four-state-part``
+passed (no control output unknown after reset).
+
 The clock tree's insertion at the final database ran from 138.8 ps (the
 register files' read clocks) to 397.7 ps at SS; the views give the top
 296.1 ps of latency at SS, 227.9 ps at TT and 190.3 ps at FF.

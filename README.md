@@ -66,8 +66,10 @@ at five collector entries; constraints by level and mode; the flow of both
 levels through global route; the partition's detailed route and its repair
 stage (D3, E2c: no router marker); at the partition, sign-off's structure,
 constrained, equiv, rtl, gatesim, power, clocks, routing, drc, lvs,
-crossings, grid, macros, coverage and mutants checks (S3); the scan shift,
-four-state, flat timing and target scripts with their bad-input cases; CI.
+crossings, grid, macros, coverage and mutants checks (S3), and the scan
+shift and four-state simulations of its final database (all 8 chains, no
+unknown control output); the scan shift, four-state, flat timing and target
+scripts with their bad-input cases; CI.
 
 Open:
 
