@@ -250,10 +250,18 @@ Sign-off run S2 estimates 28.62 mW at TT (0.7 V) on the bench's workload of
 2,025 ns. It is an estimate, because the register file and uniform SRAM
 models are typical-only and S2 took the partitions from their timing views.
 Those views carry no power data, so S2 counts each partition at 0 mW, and
-the figure covers the top's own cells and the two uniform macros only. The
-partition's own run S1 computed no power. S2's static drop is 1.43% on VSS
-and 1.33% on VDD against the top's 2.0% share, with the same power figures
-and with every M9 strap fed over its whole length.
+the figure covers the top's own cells and the two uniform macros only. S2's
+static drop is 1.43% on VSS and 1.33% on VDD against the top's 2.0% share,
+with the same power figures and with every M9 strap fed over its whole
+length.
+
+The partition's own run S3 (its routed and repaired database of E2c)
+estimates 75.5 mW per partition at TT on the same workload, 56.5 mW of it in
+the eight register files as their typical-only Liberty gives it, 3.9 mW in
+the clock network and 1.2 mW of leakage. Its static drop is 0.854% on VSS
+and 0.817% on VDD against the partition's 0.5% share, worst at a register
+file. With four partitions the block draws about 330 mW at TT, an estimate
+that adds S3's figure four times to S2's.
 
 Scan
 ----
