@@ -88,3 +88,9 @@ violations at T8's detailed placement (top inverters on ``opd_tag`` and
 ``opd_warp``, about 345 ps against 320 ps). The floorplan check passes on the
 top's placed database only since commit b06ef64, which leaves the supply
 pins on M9 out of its routing layer rule.
+
+DT3, the detailed route of GT3's database, ran at four threads beside the
+partition's repair stage and then alone. After four iterations in about 1 h
+40 min it held 8,795 markers (24,288, 14,636, 12,836, 8,795), at 18.8 GB,
+and it was still running when this record was written; its database was
+not used.
