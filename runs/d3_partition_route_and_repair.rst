@@ -96,8 +96,12 @@ them; they were removed. Open:
   partition was routed again, and no second round was run.
 - Electrical: 20 pins over the slew limit, worst ``u_operand_out/_1425_/A``
   at 0.382 ns.
-- IR: the worst drop lies on ``u_bank2/u_sram_lo/u_macro``. Not analysed
-  further.
+- IR: the worst drop lies on ``u_bank2/u_sram_lo/u_macro``. A register
+  file's M4 supply rails join the grid only where the partition's M5 straps
+  (5.4 um pitch) cross them, and over this macro (x 67.5 to 75.9 um) those
+  are one VDD and VSS pair at x 70.4 to 70.8 um and a VSS strap at its east
+  edge, read from the floorplan's straps. A denser grid over the macros
+  would take M5 tracks from the south pins' nets; it was not tried.
 
 On the final database, ``make scan-sim-part`` traced and shifted all eight
 chains (749 or 750 flops each) and passed, and ``make four-state-part``
