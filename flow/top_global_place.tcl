@@ -74,7 +74,12 @@ foreach blockage [$block getBlockages] {
 # their pins and issue and APB face theirs; the timing-driven passes keep
 # none of their buffers, which would have no supply here, and the resize
 # stage buffers the nets instead
-global_placement -density 0.62 -pad_left 1 -pad_right 1 \
+# At a density of 0.62 the centre's exchange packed into a block of about
+# 45 by 40 um, its global route cells ran at 90 to 100% usage (GT3), and the
+# detailed route still had 8,795 markers after four iterations, most of
+# them on M2 to M4 (DT3). The top has room to spare, so it is placed at the
+# partition's density.
+global_placement -density 0.50 -pad_left 1 -pad_right 1 \
   -timing_driven -routability_driven -keep_resize_below_overflow 0
 remove_fences $block
 foreach box $halos {
