@@ -17,7 +17,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
 
-set eco_report $out_dir/reports/9_eco.timing.txt
+set eco_report $out_dir/reports/9_eco.repair.txt
 set handle [open $eco_report w]
 proc record_slack {handle label} {
   foreach corner {ss ff} {
@@ -35,15 +35,16 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# slew and load first, then setup and hold, each with the margins of the
-# clock tree stage; new nets carry no extracted wire, so the repair sees them
-# a little fast
-# the partition views set no transition limit on their inputs, so a wire
-# length limit is what puts repeaters on the top's broadcast nets to the four
-# partitions (hold_load[0] ran 645 um with a 2 ns slew at its far end)
-repair_design -max_wire_length 200 -max_utilization 70
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 20
+# slew and load first, then setup and hold
+# the margins cover what routing every net again costs: in E2c the repair
+# estimated +1.3 ps setup and +9.0 ps hold, and the rerouted partition gave
+# -48.4 and +0.4 ps, with 20 pins over the slew limit at sign-off. The
+# partition views set no transition limit on their inputs, so a wire length
+# limit is what puts repeaters on the top's broadcast nets to the four
+# partitions (hold_load[0] ran 645 um with a 2 ns slew at its far end).
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 200 -max_utilization 70
+repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 20
 
 # only new and resized cells move in legalisation
 set locked {}
