@@ -571,6 +571,50 @@ routing. Area is the standard-cell area in the placed database.
      - not run
      - 40,405
      - 51.8%
+   * - GT4
+     - khiva_oc
+     - 406e81e, views of G21
+     - global route
+     - -104.4
+     - -248.9 (placement parasitics)
+     - -79.7 (FF)
+     - 0
+     - not run
+     - 42,323
+     - 51.9%
+   * - DT4
+     - khiva_oc
+     - 406e81e, views of G21
+     - detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0 (GT4)
+     - 3 router markers
+     - 42,323
+     - 51.9%
+   * - E3
+     - khiva_part
+     - 5776aa6 on D3
+     - repair, routed again, finish
+     - -43.5 (extracted)
+     - -821.3
+     - -1.0 (FF)
+     - not reported
+     - 0 markers
+     - 54,895
+     - 62.1%
+   * - S4
+     - khiva_part
+     - 5776aa6 on E3
+     - signoff
+     - -61.1
+     - -1,603
+     - +5.5
+     - 
+     - drc and lvs pass
+     - 54,895
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -600,5 +644,6 @@ The records below give the reports' own lines, the cause and the fix.
    g19_partition_pins_and_buffers
    t7_top_pins_and_broadcasts
    d3_partition_route_and_repair
+   dt4_route_repair_and_signoff
 
 Pictures of P5 and T4 after detailed placement, of DT1 after detailed routing and of the partition's final database of E2c (``khiva_part_routed.png``) are in ``images/``.
