@@ -97,7 +97,14 @@ set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-$top_layer 0.1
 set_routing_layers -signal M2-$top_layer
 pin_access
+# The router weighs layer resistance for the worst tenth of the nets. Without
+# it the top's nets across the partition row climbed the channels on M3 and
+# ran along the north edge on M2 (net22025, 120 um of M3 and 61 um of M2, a
+# 667 ps slew at output17750/A). On the repaired top the global route
+# estimate went from -150.4 to -7.5 ps setup at SS and from -44.9 to +3.2 ps
+# hold at FF; on the partition it changed little (-54.5 and -55.5 ps).
 global_route -congestion_iterations 20 -allow_congestion \
+  -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $out_dir/reports/9_eco.congestion.rpt
 
 detailed_route -droute_end_iter 16 -verbose 1 \
