@@ -43,12 +43,6 @@ from = ["u_apb_regs.ready_flag"]
 reason = "the core's ready flag clears the pclk side's ready synchronizer at once, so that even the shortest core reset is seen, and is released through it"
 
 [[crossing]]
-scheme = "other"
-from = ["u_apb_regs.uniform_address"]
-to = ["scan_out"]
-reason = "the flop ends a scan chain, and scan_out is read only while shifting"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.command", "u_apb_regs.command_write", "u_apb_regs.command_clear", "u_apb_regs.uniform_address", "u_apb_regs.uniform_high", "u_apb_regs.uniform_low"]
 reason = "held by the pclk side while req is high, and captured on the clk side at start, which follows the synchronized req"
