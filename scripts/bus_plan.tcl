@@ -50,7 +50,7 @@ if {[llength $failures]} {
 # station: role, level, instance or port pattern, pipeline edge
 set buses {
   {
-    name iss_* flat {}
+    name iss_* flat iss_*
     route "west edge pins on M4 and M6, below the partition row"
     trace {{top port {^iss_(valid|pair)} forward} {top port {^iss_ready$} backward}}
     stations {
