@@ -241,11 +241,15 @@ views leave the driving cell out.
 Flat slack
 ----------
 
-The flat run on S1 and S2 times the final netlists and extracted parasitics
+The flat run on S4 and S6 times the final netlists and extracted parasitics
 of both levels in one session a corner and mode, with propagated clocks and
-each partition's parasitics read into its instance. S1 is the partition's
-sign-off run on route D2, and S2 the top's on route DT1. The figures below
-are from the ``func`` mode of a design that does not yet meet timing.
+each partition's parasitics read into its instance. S4 is the partition's
+sign-off run on its repaired database of E3 (route D3), and S6 the top's on
+its repaired database of E5 (route DT4). The figures below are from the
+``func`` mode, and the design does not yet meet timing at SS. Slack on
+``wr_*``, ``xchg_out_data`` and ``uni_*`` is an estimate, because the
+register files and uniform memories at their ends have typical-only timing
+models.
 
 .. list-table::
    :header-rows: 1
@@ -258,76 +262,86 @@ are from the ``func`` mode of a design that does not yet meet timing.
      - FF hold (ps)
    * - ``rd_*``
      - top to partition
-     - -268.9
-     - +273.8
-     - +102.9
-     - +148.1
+     - +101.1
+     - +271.9
+     - +476.4
+     - +108.0
    * - ``disp_*``
      - top to partition
-     - -522.0
-     - +267.5
-     - -101.2
-     - +169.0
+     - +3.6
+     - +165.5
+     - +405.6
+     - +73.0
    * - ``wr_*``
      - top to partition
-     - -487.9
-     - +217.8
-     - -83.3
-     - +101.4
+     - -188.5
+     - +217.5
+     - +275.5
+     - +99.3
    * - ``hold_*``
      - top to partition
-     - -501.3
-     - +262.2
-     - -160.9
-     - +150.2
+     - -35.1
+     - +206.0
+     - +310.8
+     - +101.3
    * - ``rst_n``
      - top to partition
-     - +143.1
-     - +246.5
-     - +452.2
-     - +132.6
+     - +273.0
+     - +241.1
+     - +584.5
+     - +90.4
    * - ``uni_*``
      - top to partition
-     - -171.2
-     - +207.4
-     - +47.1
-     - +132.5
+     - +56.8
+     - +213.0
+     - +351.2
+     - +101.5
    * - ``xchg_ret_*``
      - top to partition
-     - -520.0
-     - +154.2
-     - -184.5
-     - +68.0
+     - -69.6
+     - +176.8
+     - +280.0
+     - +58.4
    * - ``xchg_out_data``
      - partition to top
-     - -609.0
-     - +240.7
-     - -522.3
-     - +89.9
+     - +40.4
+     - +147.4
+     - +302.2
+     - +81.3
    * - ``opd_data``
      - partition to top port
-     - -244.6
-     - +69.9
-     - +61.4
-     - +31.4
+     - +220.9
+     - +99.3
+     - +439.7
+     - +44.5
    * - ``wb_*``
      - top port to partition
-     - -211.5
-     - +6.1
-     - +17.9
-     - +5.5
+     - -43.9
+     - +62.5
+     - +171.1
+     - +21.5
 
 The run reports no slack per group for ``scan_*``. Its worst boundary setup
-in the ``shift`` mode, from ``scan_in[35]`` into ``u_part3``, is +6,845.3 ps
-at SS and +7,033.8 ps at FF. Its worst boundary hold in either mode is the
-``wb_data`` path above, so the scan ports' hold slack is at least +6.1 ps at
-SS and +5.5 ps at FF.
+in the ``shift`` mode is +6,933.1 ps at SS, from ``scan_in[22]`` into
+``u_part2``, and +7,139.3 ps at FF, from ``u_part3`` to ``scan_out[32]``.
+Its worst boundary hold in either mode is on the ``wb_data`` paths above, so
+the scan ports' hold slack is at least +62.5 ps at SS and +21.5 ps at FF.
 
-The ``xchg_out_data`` miss starts at the register file read data that D2
-detoured in the crowded bank channels. The misses on the commands, dispatch
-and exchange return are on the broadcasts to the far partitions (the S2
-record, "S2: the top's first full sign-off run"). The same run reports 5,270
-pins over their slew limit at SS, which it does not judge. Its
-``check_setup`` report has two lines in every corner and mode: the read
-clocks of the 16 upper register files are unclocked and their 2,304 inputs
-unconstrained, because the partition's route D2 left those clock pins open.
+The run ends with "FLAT FAIL: 3 failures", all of them setup at SS. Four
+port groups miss at SS and none at FF. The worst is ``wr_*`` at -188.5 ps,
+from ``u_wb_select/wr_select[2]``, east of the centre, to
+``u_part0/u_bank1/u_sram_lo/u_macro/wmask_in[0]`` at the far west. Inside
+the partition the mask select drives the 32 mask pins of a register file
+through a chain of about ten repeaters along the macro's pin edge. S4 alone
+already shows -61.1 ps at SS on this structure (``wr_select[6]`` to
+``u_bank3/u_sram_hi/u_macro/wmask_in[33]``). The other two failures lie
+within one level. The top misses by -33.9 ps in its exchange
+(``u_exchange/input_select[49]`` to ``u_exchange/ret_data[142]``), and
+``u_part1`` by -20.9 ps from ``u_bank1/read_exchange`` to
+``u_collector/gen_operand[27].data[73]``.
+
+Every hold check passes. The worst hold slack at FF in the ``func`` mode is
++9.6 ps in a partition, +7.5 ps at the top and +21.5 ps across the boundary.
+The run reports 248 pins over their slew limit at SS and 121 at FF, which it
+does not judge, and its ``check_setup`` report has no line in any corner and
+mode.

@@ -7,25 +7,27 @@ partitions. Each is a single hop from a launching register (or register file
 macro, or the sender beyond a port) to a capturing one. No bus passes through
 a partition, because ``khiva_part`` has no feedthrough ports. Commands,
 uniform broadcast, exchange and dispatch reach a partition on its south edge,
-operands and results on its north edge. In the routed databases below, every
-south pin lay inside a bank channel. The current floorplan keeps only each
-bank's commands there and puts the exchange, uniform, dispatch and scan pins
-over the macros (see the plan, section Floorplan); no routed database of it
-exists yet, so this plan has not been regenerated from it. The
-buses that have to cross the partition row are the load-return output and
-the operand and result controls, between the top's registers below the row
-and ports on the north edge.
+operands and results on its north edge. On the south edge each bank's read
+commands, write commands and hold controls lie in its bank channel, and every
+other south pin lies outside the channels, over the macros. The buses that
+have to cross the partition row are the load-return output and the operand
+and result controls, between the top's registers below the row and ports on
+the north edge.
 
-The figures below come from the routed databases and from one flat timing
-run. Stations and wires are read from the top's final database of route DT1
-and the partition's of route D2. Slack is that of the flat run on S1 and S2,
-which times the top of sign-off run S2 (route DT1) with four copies of the
-partition of sign-off run S1 (route D2), with extracted parasitics and
-propagated clocks, in ``func`` mode at SS and FF. These figures do not meet
-timing. The flat run fails with 18 failures, ten of the twelve buses below
-that have a figure have negative setup slack at SS, and the load-return input
-misses hold at SS by 1.1 ps. The flat run has no figure for the issue bus,
-so the generator of the tables fails on that bus.
+Stations and wires are read from the final databases of the partition's
+repair E3 (route D3) and the top's repair E5 (route DT4). Slack is that of
+the flat run on S4 and S6, which times the top of sign-off run S6 (E5) with
+four copies of the partition of sign-off run S4 (E3), with extracted
+parasitics and propagated clocks, in ``func`` mode at SS and FF. Slack on a
+path that starts or ends at a register file or a uniform memory is an
+estimate, because those macros have typical-only timing models.
+
+The design does not yet meet timing. The flat run ends with "FLAT FAIL: 3
+failures", all of them setup at SS. The worst is the boundary path of the
+write commands at -188.5 ps, and the other two lie within one level, -33.9 ps
+in the top's exchange and -20.9 ps in ``u_part1``. Four of the thirteen buses
+below (``wr_*``, ``xchg_ret_*``, ``wb_*`` and ``hold_*``) have negative setup
+slack at SS, and none has at FF. Every hold check passes.
 
 Pipeline edges are those of the Khiva-OC implementation plan, sections Read
 pipeline and Write-back pipeline (A0, g, D and W0 and the edges counted from
@@ -37,116 +39,141 @@ beyond it, outside ``khiva_oc``, named in parentheses.
 Issue
 -----
 
-``iss_valid`` and ``iss_pair`` enter on the west edge (M4 and M6, y 42 to
-105 um) and are captured at A0 by the issue register in ``u_issue``, which is
-placed 157 to 239 um east of its pins. ``iss_ready`` is launched from
-``u_bank_sched`` at x 221 um and gated by the reset synchronizer at x 282 um.
-The whole bus stays below the partition row, 31,016 um of wire, mostly on M2
-and M3. The flat run reports no figure for this bus.
+``iss_valid`` and ``iss_pair`` enter on 137 pins of the west edge (M4 and
+M6, y 41.2 to 105.2 um) and are captured at A0 by the 138 registers of
+``u_issue``, placed within 49 um of the edge, and by the stall count
+register. ``u_bank_sched/issue_ready`` at x 202 um captures them at A0 too,
+and launches ``iss_ready`` back to the west edge, gated by the reset
+synchronizer at x 259 um. The whole bus stays below the partition row, with
+3,942 um of wire, mostly on M2 and M3. The worst setup slack is +65.6 ps at
+SS, at ``u_bank_sched/issue_ready``, the capturing register farthest from the
+ports.
 
 Read commands and uniform broadcast
 -----------------------------------
 
 The grant registers ``u_bank_sched/rd_*`` launch the read commands at g from
-just under the row (x 204 to 227 um, y 104 to 108 um). Each partition
-captures them at g+1 in the command registers of its banks, 15 registers a
-bank, through 15 pins in each bank channel. The top's share is 36,445 um of
-wire below the row, spread from M2 to M7, most on M3 and M4. The worst setup
-path ends in ``u_part3``, the partition farthest east, at -268.9 ps (SS).
+the centre below the row (x 232.5 to 295.1 um, y 55.1 to 74.8 um). Each
+partition captures them at g+1 in the command registers of its banks, 15
+registers a bank, through 15 pins in each bank channel. The top's share is
+32,637 um of wire below the row, spread from M2 to M7, most of it on M3 and
+M4. The worst setup slack is +101.1 ps at SS, at
+``u_part0/u_bank2/command_entry[0]`` in the partition farthest west.
 
-The uniform tags are launched at g+1 from ``u_uniform`` (x 200 to 239 um)
-and the uniform data comes straight from the two uniform memories at the
-centre (x 261 to 319 um, y 55 to 97 um). The uniform stations and arrival
-matches in ``u_xbar`` capture both at g+2. The tags and the first quarter of
-the data enter in bank 0's channel (48 pins), and each other quarter in one
-of the other three channels (32 pins each). With 89,488 um of wire below the
-row, this is the longest of the command buses at the top. Its worst setup
-slack is -171.2 ps (SS), again at ``u_part3``.
+The uniform tags are launched at g+1 from ``u_uniform/uni_*`` (x 220.0 to
+273.1 um), and the uniform data comes straight from the two uniform memories
+at the centre (x 261.4 to 318.7 um, y 55.3 to 97.3 um). The partition
+captures both at g+2 in the uniform stations, data registers and arrival
+matches of ``u_xbar``, through 144 pins outside the bank channels. With
+83,256 um of wire below the row, mostly on M3 to M5, this is the longest of
+the south-edge buses at the top. Its worst setup slack is +56.8 ps at SS, at
+``u_part3/u_xbar/arrival_hit[1][5]``.
 
 Exchange
 --------
 
 The exchange output leaves each partition at g+2 from the register file
-macros' read data, selected by the banks' ``read_valid`` and
-``read_exchange`` registers through the crossbar, on 32 pins in each bank
-channel. The top captures it at g+3 in ``u_exchange/input_data`` (512
-registers, x 105 to 453 um, y 97 to 109 um) with 39,414 um of wire below the
-row. On the partition side the count of wire segments is large (M3 80,668)
-because the cone from these pins includes the macros' read data nets, which
-also feed the rest of the crossbar. This bus carries the flat run's worst
-boundary setup path, -609.0 ps at SS from ``u_part0/u_bank0/u_sram_lo`` to
-``u_exchange/input_data[23]``, and stays at -522.3 ps at FF.
+macros' read data, selected by the banks' ``read_*`` registers at the north
+end of the bank channels, through the crossbar, on 128 pins outside the bank
+channels. The top captures it at g+3 in ``u_exchange/input_data`` (512
+registers, x 219.2 to 378.2 um, y 66.4 to 105.8 um) with 60,711 um of wire
+below the row. On the partition side the count of wire segments is large
+(M3 18,454) because the cone from these pins includes the macros' read data
+nets, which also feed the rest of the crossbar. The worst setup slack is
++40.4 ps at SS, at ``u_exchange/input_data[31]``.
 
 The exchange return is launched at g+4 by ``u_exchange/ret_*`` (519
-registers, x 83 to 499 um) and captured at g+5 by the collector entry storage
-and the operand output registers. Its data uses 32 pins in each bank channel
-and its tags 7 more in bank 3's channel. The top's wire is 30,033 um, all
-below the row. Worst setup slack is -520.0 ps (SS) at an operand output
-register of ``u_part3``.
+registers, x 202.4 to 376.1 um) and captured at g+5 by the 1,290 collector
+entry registers and 256 of the operand output registers. It uses 135 pins
+outside the bank channels, and the top's wire is 58,737 um, nearly all below
+the row. The worst setup slack is -69.6 ps at SS, at an operand output
+register of ``u_part3`` (``u_operand_out/opd_data[483]``). The top's own
+worst setup path, -33.9 ps at SS, ends on the launching registers of this
+bus, from ``u_exchange/input_select[49]`` to ``u_exchange/ret_data[142]``.
 
 Dispatch and operands
 ---------------------
 
-The dispatch command is launched at D-2 by ``u_bank_sched/disp_*`` (x 161 to
-198 um, y 87 to 108 um) and captured at D-1 by the dispatch station
+The dispatch command is launched at D-2 by ``u_bank_sched/disp_*`` (x 201.5
+to 216.5 um, y 53.2 to 102.6 um) and captured at D-1 by the dispatch station
 ``u_operand_out/dispatch_*`` and the arrival matches ``u_xbar/arrival_hit``.
-All 58 pins lie in bank 2's channel, but the dispatch station's registers are
-spread over the whole partition (x 0.4 to 134 um, y 35 to 116 um), so the
-command fans out inside the partition from one channel. The top's wire is
-37,121 um below the row. Worst setup slack is -522.0 ps (SS) at
-``u_part3/u_operand_out/dispatch_swizzle[34]``.
+Its 58 pins lie outside the bank channels, and the dispatch station's
+registers are spread over most of the partition (x 21.9 to 134.4 um, y 35.6
+to 109.6 um). The top's wire is 30,008 um below the row. The worst setup
+slack is +3.6 ps at SS, at ``u_part3/u_xbar/arrival_hit[1][5]`` in the
+partition farthest east, which is the smallest positive margin of any bus.
 
 The operand data is launched at D by the 768 operand output registers of
 each partition and leaves on the north edge through the port buffers in the
-strip (17,187 um of wire there). The controls ``opd_valid``, ``opd_warp``
-and ``opd_tag`` are launched by 26 top registers placed below the row (x 164
-to 199 um, y 82 to 105 um) and climb to the centre channel's pins. The
-bus has 3,109 um of wire in the channels and 80 um over the partitions. The
-flat run times this bus through the partition pins, so its figure covers
+strip (18,446 um of wire there). The controls ``opd_valid``, ``opd_warp``
+and ``opd_tag`` are launched by 26 top registers placed just below the row
+(x 242.3 to 248.7 um, y 105.0 to 108.3 um) and climb to the centre channel's
+pins, with 3,082 um of wire in the channels and 80 um over the partitions.
+The flat run times this bus through the partition pins, so its figure covers
 ``opd_data`` alone, and the controls have no slack figure of their own. The
-worst setup slack is -244.6 ps (SS) at ``opd_data[297]``.
+worst setup slack is +220.9 ps at SS, at ``opd_data[2194]``.
 
 Results and write commands
 --------------------------
 
 Results enter on the north ports and pass the port buffers in the strip
-(10,388 um of wire) to 266 north pins of each partition. The partition
-captures them at W0 in ``u_result_in``, whose 268 capture registers and
-clock gates are placed at y 35 to 39 um, just above the register file row
-and about 80 um south of the pins. The destinations ``wb_warp`` and
-``wb_reg`` and the valid bits run from the centre channel's pins to
-``u_wb_select/arrived*`` (x 427 to 436 um, y 103 to 117 um), partly in the
-channel west of ``u_part3``. The bus's worst setup slack is -211.5 ps (SS)
-at the result clock gate of ``u_part3``, and its hold slack is the smallest
-of the boundary paths, +6.1 ps at SS and +5.5 ps at FF.
+(8,702 um of wire) to 266 north pins of each partition. The partition
+captures them at W0 in ``u_result_in``, whose 268 capture registers and clock
+gates are spread from the north edge down to y 55.1 um. The destinations
+``wb_warp`` and ``wb_reg`` and the valid bits run from the centre channel's
+pins down to ``u_wb_select/arrived*`` (x 286.3 to 349.3 um, y 94.5 to
+105.6 um), with 2,391 um of wire in the channels. The worst setup slack is
+-43.9 ps at SS, at the result clock gate of ``u_part0``
+(``u_result_in/gen_port[1].u_gate_w0``). The hold slack of this bus is the
+smallest of the boundary paths, +62.5 ps at SS and +21.5 ps at FF, both at
+result data registers of ``u_part2``.
 
-The write commands are launched at W1 by ``u_wb_select/wr_*`` (x 426 to
-443 um) and drive the register file macros' write ports for the write at
-W2, ``wr_select`` through the write data multiplexer. Each bank channel has
-10 of these pins. The hold commands, ``hold_load`` (from the queue state
-registers) and ``hold_select``, are launched at W1 from the same place and
-captured at W2 by each bank's hold register and its clock gate, 2 pins per
-channel. Because the write-back selection stands east of the centre, the
-worst paths end in ``u_part0`` at the far west, -487.9 ps for ``wr_*`` and
--501.3 ps for ``hold_*`` (SS).
+The write commands are launched at W1 by ``u_wb_select/wr_*`` (40
+registers, x 342.4 to 374.2 um, east of the centre) and drive the register
+file macros' write ports for the write at W2, ``wr_select`` through the
+write data and mask multiplexers. Each bank channel has 10 of these pins,
+and the top's wire is 20,371 um below the row. This bus carries the flat
+run's worst boundary setup path, -188.5 ps at SS, from
+``u_wb_select/wr_select[2]`` to ``u_part0/u_bank1/u_sram_lo/u_macro/wmask_in[0]``
+in the partition farthest west. The path runs from east of the centre to
+the far west before it reaches the partition pin. Inside the partition the mask select
+drives 32 mask pins through a chain of about ten repeaters along the macro's
+pin edge, which takes about 275 ps of this path. The partition misses on
+the same structure in its own sign-off S4, -61.1 ps at SS from
+``wr_select[6]`` to ``u_bank3/u_sram_hi/u_macro/wmask_in[33]``. At FF the
+bus has +275.5 ps of setup slack.
+
+The hold commands, ``hold_load`` and ``hold_select``, are launched at W1 by
+``u_wb_select/queue_valid*`` and ``u_wb_select/hold_select*`` (x 343.9 to
+357.6 um) and captured at W2 by each bank's hold registers and their clock
+gate, through 2 pins per bank channel. The top's wire is 4,441 um below the
+row. The worst setup slack is -35.1 ps at SS, at
+``u_part0/u_bank0/hold_data[97]``, again at the far west.
 
 Load return
 -----------
 
 The load-return input enters on 513 south pins spread under the partition
-row and is captured at n by station 1. Station 1 and station 2 are both
-placed at x 384 to 432 um, y 51 to 82 um, so the hop between them is short
-(1,837 um of wire in all) and the input carries the distance instead, with
-120,024 um of wire below the row. The input's setup slack is +7.7 ps (SS),
-and its hold slack is -1.1 ps at SS.
+row and is captured at n by station 1. Station 1 lines the south edge (y 1.1
+to 2.7 um), and this hop takes only 4,510 um of wire. Station 2 stands just
+south of the partition row (y 105.3 to 107.5 um) across the same width, and
+the hop between the stations carries the distance, with 57,606 um of wire.
+At SS the worst setup slack is +79.8 ps on the input and +171.9 ps between
+the stations. The hop between the stations has the smallest hold slack of
+the load return, +24.0 ps at FF.
 
-From station 2 the output runs to 513 north ports on M7 spread over the
-partition row. The routed wire does not cross the partitions: it takes
-96,879 um below the row, 65,668 um in the channels between the partitions
-and 43,842 um along the north strip, and only 787 of its segments are on
-M7. Its worst path, from ``u_ldret_station2/out_data[23]`` to
-``ldret_out_data[23]``, is the flat run's worst setup path at the top,
--234.8 ps (SS) and -65.6 ps (FF).
+From station 2 the output runs to 513 north ports on M7, spread over the
+width of the partition row. The routed wire does not cross the partitions.
+It takes 22,545 um below the row, 60,701 um in the channels between the
+partitions, 20,091 um along the north strip and only 118 um over the
+partitions, with 583 of its segments on M7. Repair E5 routes every net of
+the top again, and its global route weighs layer resistance for the most
+critical 10% of nets only. ``ldret_out_*`` and the nets of the north output
+buffers are not among them, so they still climb the channels on M3 and run
+along the north strip on M2. The bus meets timing in the flat run (+89.4 ps
+at SS and +196.9 ps at FF, at ``ldret_out_data[317]``), but its slew does
+not. Sign-off S5, on E4, counted 363 pins over the 0.32 ns slew limit at SS,
+the worst at the north output buffers (0.667 ns).
 
 Tables
 ------

@@ -218,23 +218,26 @@ during its own reset.
      - FF setup (ps)
      - FF hold (ps)
    * - ``ldret_in_*`` to station 1
-     - +7.7
-     - -1.1
-     - +163.1
-     - +2.0
+     - +79.8
+     - +73.9
+     - +262.2
+     - +41.2
    * - station 1 to station 2
-     - +504.9
-     - +30.9
-     - +703.4
-     - +8.6
+     - +171.9
+     - +46.5
+     - +420.1
+     - +24.0
    * - station 2 to ``ldret_out_*``
-     - -234.8
-     - +177.2
-     - -65.6
-     - +97.2
+     - +89.4
+     - +139.3
+     - +196.9
+     - +57.5
 
-The slacks are from the flat run on S1 and S2, against the 400 ps budgets
-above.
+The slacks are from the flat run on S4 and S6, against the 400 ps budgets
+above. Most of the output hop's wire runs up the channels between the
+partitions and along the north edge rather than over the partitions on M7
+(see the bus plan), so its slew at the port buffers exceeds the cell
+library's limit although its timing is met.
 
 Power
 -----
@@ -277,10 +280,10 @@ at most 1,000 flops.
    * - Chains (``scan_in`` and ``scan_out`` bit)
      - Level
      - Clock
-     - Flops a chain in D2 and DT1
+     - Flops a chain in E3 and E5
    * - 0 to 5
      - top
-     - ``clk`` on five chains, ``pclk`` on one (bit 5 in DT1)
+     - ``clk`` on five chains, ``pclk`` on one (bit 5)
      - 752 or 753 on ``clk``, 116 on ``pclk``
    * - 6 + 8p + c
      - chain c (0 to 7) of partition p
@@ -292,7 +295,7 @@ held high for the whole shift, and both clocks run at 100 MHz. ``scan_en``
 must stay unchanged for at least 10 shift cycles before and after each
 change, because the flow times it with a 10-cycle multicycle. Each link joins
 a flop's QN to the next flop's SI, so a chain inverts once per flop. The
-scan shift simulation on the final databases of D2 and DT1 found the shifted
+scan shift simulation on the final databases of E3 and E5 found the shifted
 pattern at ``scan_out`` on all 8 and 38 chains after the traced length and
 inversion.
 

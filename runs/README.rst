@@ -615,6 +615,39 @@ routing. Area is the standard-cell area in the placed database.
      - drc and lvs pass
      - 54,895
      - 
+   * - E4
+     - khiva_oc
+     - 5776aa6 on DT4, views of E3
+     - repair, routed again, finish
+     - -155.3 (extracted)
+     - -1,753.1
+     - -35.2 (FF)
+     - not reported
+     - 4 router markers
+     - 44,480
+     - 52.1%
+   * - S5
+     - khiva_oc
+     - b8fd6fa on E4
+     - signoff
+     - -155.4
+     - -1,751
+     - -35.2 (FF)
+     - 
+     - drc passes, 4 router markers
+     - 44,480
+     - 
+   * - E5
+     - khiva_oc
+     - be46678 on DT4, views of E3
+     - repair, routed again (resistance-aware global route), finish
+     - -80.9 (extracted)
+     - -209.8
+     - +7.5 (FF)
+     - not reported
+     - 4 router markers
+     - 44,480
+     - 52.1%
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate

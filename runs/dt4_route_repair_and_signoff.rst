@@ -134,3 +134,167 @@ delay leaves little. The timing repair does not restructure a chain that the
 slew repair built. Both belong to the placement stages, and changing them
 rebuilds the partition and, through its placed views, the top, so they were
 not tried in this session.
+
+A repair round that routes only what it changes (E3a to E3c)
+------------------------------------------------------------
+
+A second round on E3's final database was tried in a separate build folder
+at four threads, beside the top's repair stage. The script is not part of
+the flow. Its repair was small: 18 cells added and 30 resized, for an
+estimate of +10.5 ps setup at SS and +5.5 ps hold at FF with no slew miss,
+on 31 nets with new guides and 122 nets left without wires for the detailed
+router.
+
+- E3a stopped in ``repair_design`` with RSZ-0074 (a tree built from global
+  routes that reached 2 of 4 pins): the parasitics came from global routes
+  before the router held any. Loading the database's guides into the global
+  router first cured it.
+- The incremental global route that E2a had left in its rounds after
+  15 minutes took 1 s. The number of congestion rounds is read at
+  ``-start_incremental`` only, so E2a's count at ``-end_incremental`` left
+  the default of 50; the layer reserve stored in the database also applies
+  on top of the kept wires, and is set to 0 here.
+- E3b and E3c reached the detailed route's first pass with no marker, but
+  its memory grew by about 0.75 GB for every percent of the pass (13.1 GB at
+  10%, 20.7 GB at 20%, four threads), with the kept nets' guides (E3b) or
+  without them (E3c). Both were stopped, E3c at 17.6 GB, to protect the
+  top's run beside it. No extracted figure after routing exists.
+
+Keeping every wire is therefore not yet possible on this machine for the
+partition. What is left to try is to route the changed nets in a scratch
+session where the kept nets are special nets, or to remove every wire, keep
+every guide and route in detail once (slack moved by under 7 ps when this
+was done on another ASAP7 block).
+
+Top repair on the routed views (E4)
+-----------------------------------
+
+E4 ran the repair stage on DT4's database with the views of E3's routed
+partition. Extraction showed what the estimates had hidden:
+
+::
+
+  routed   ss setup -306.0 ps  hold -57.0 ps
+  routed   ff setup 130.4 ps  hold -78.4 ps
+  [INFO RSZ-0034] Found 821 slew violations.
+  [INFO RSZ-0038] Inserted 689 buffers in 791 nets.
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0032] Inserted 1467 hold buffers.
+  repaired ss setup -29.0 ps  hold 29.2 ps
+  repaired ff setup 193.7 ps  hold 15.0 ps
+  router markers 4
+
+The full reroute took 36 min 10 s (peak 23.2 GB) and left four M3 spacing
+markers at the bottom edge of ``u_uniform/u_sram0/u_macro`` (y 55.28 um), as
+DT4 had. The finish stage read setup -155.3 ps at SS, hold -35.2 ps at FF and
+383 violations in its report, most of them slew: the worst was 667 ps at
+``output17750/A``, a north output buffer.
+
+Its net ``net22025`` runs from a BUFx12f at (358.4, 106.9) um, just below
+the partition row, to the buffer at (358.3, 230.0) um on the north edge.
+The route went down and west on M5 and M6, climbed the channel between
+``u_part1`` and ``u_part2`` on M3 from y 109.2 to 229.7 um at x 294.0 um, and
+ran east on M2 along the north edge for 61 um. A straight M7 run over the
+partition, which its abstract leaves free, would be 123 um. The global
+router weighs vias but not layer resistance, so the thin layers in the
+channels won. The worst setup paths (``wr_select`` to ``u_part0``, -155.3 ps)
+and the slew at the exchange's return registers run the same way, between
+the centre and the far partitions.
+
+The cause was judged at global route, on E4's repaired database with every
+wire removed (two threads each, side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of E4's repaired database
+     - default
+     - ``-resistance_aware -critical_nets_percentage 10``
+   * - Setup at SS, hold at FF (ps)
+     - -150.4, -44.9
+     - -7.5, +3.2
+   * - Setup TNS (ps)
+     - -1,056.0
+     - -14.7
+   * - Pins over the slew limit in the estimate
+     - 230
+     - 114
+   * - Partition (E3's database), setup at SS, hold at FF (ps)
+     - -54.5, +2.0
+     - -55.5, +0.5
+
+The option makes no difference inside the partition, whose misses are in
+its structure (see above), and takes the top's global route estimate close
+to its repair's. The repair stage's reroute now uses it (commit be46678).
+
+Sign-off of E4 (S5)
+-------------------
+
+S5 (``signoff run signoff/khiva_oc.toml --record`` on commit b8fd6fa, E4's
+database with E3's partition) took 80 minutes and ended ``SIGNOFF FAIL``.
+It showed three things that the flow's reports had not:
+
+- ``gatesim`` and ``drc`` now pass at the top, so their pending rows from S2
+  were removed.
+- ``crossings`` failed on the entry that named the flop at the end of the
+  ``pclk`` scan chain (``u_apb_regs.uniform_address`` in DT1): ``scan_out[5]``
+  is timed against ``pclk``, and the chain now ends on
+  ``u_apb_regs/uniform_low[28]``, so no crossing reaches ``scan_out`` and the
+  entry matched nothing. The entry was removed (commit 444a2ed), and
+  ``signoff run --only crossings`` then passed 8 of 8.
+- ``ir`` failed with a drop of 40.9% on VSS and 38.1% on VDD, worst at
+  ``output21052`` (509.7, 230.6) um on the north edge and at
+  ``load_slew14644`` (358.0, 107.7) um just below the partition row. Since
+  T7 the top's M5 straps stay out of the strip above the partitions and end
+  2.5 um below them, and no M6 strap crosses either band, so the M1 and M2
+  rails there are fed only from the channels between partitions, up to
+  70 um away, and the north edge holds the 3,072 operand output buffers.
+  S2, before that change, read 1.43%. The cure is a supply connection into
+  both bands that keeps off the pins' tracks; it changes the top's
+  floorplan and was not tried in this session.
+
+The other open checks were slack (setup -155.4 ps, hold -35.2 ps at FF),
+clocks (port skew 91.9 ps at SS on 404 of 1,220 port registers, clock slew
+198.8 ps at TT on 21 of the exchange's return registers), electrical (363
+pins over the slew limit, worst 0.667 ns at ``output17750/A``), routing (the
+four M3 markers) and levels.
+
+Top repair with the resistance-aware reroute (E5)
+-------------------------------------------------
+
+E5 ran the repair stage of commit be46678 on DT4's database. The repair is
+the same as E4's, cell for cell; only the reroute differs. The partition's
+repair stage was not run again for it (``make top-eco -o
+build/khiva_part/9_eco.odb``), so the top's views are E3's.
+
+::
+
+  [INFO DRT-0199]   Number of violations = 13294.   (iteration 0)
+                    ... 3425, 3046, 353, 133, 101, 90, 28, 28, 6, 5, 5, 4, 4, 4, 4, 4
+  router markers 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finish stage, extracted
+     - E4
+     - E5
+   * - Setup at SS, hold at FF (ps)
+     - -155.3, -35.2
+     - -80.9, +7.5
+   * - Setup TNS (ps)
+     - -1,753.1
+     - -209.8
+   * - Lines over a limit in the stage report
+     - 383
+     - 218
+   * - Worst slew
+     - 667 ps at ``output17750/A``
+     - 696 ps at ``output17607/A``
+   * - Detailed route
+     - 36 min 10 s, 4 markers
+     - 36 min 57 s, 4 markers
+
+Setup and hold improved as the global route had predicted. The slew at the
+north output buffers did not: their nets are not among the most critical
+tenth, so the router still takes them up the channels on M3.

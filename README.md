@@ -195,17 +195,22 @@ Known weaknesses:
   takes most of the partition's routing (47.9% of the global route's
   capacity in G21, 61.1% before its synthesis buffers were removed).
 - The top's clock tree and routing use the partition's views from its
-  clock tree stage, not from the routed partition; GT3 was balanced to
-  297.3 ps of partition latency at SS, and the routed partition's views give
-  296.1 ps.
+  clock tree stage, not from the routed partition; GT4 was balanced to
+  297.3 ps of partition latency at SS and 200.2 ps at FF, and the routed
+  partition's views of E3 give 295.9 and 190.3 ps.
 - The top's flow sessions leave `scan_en` free, so its paths into the APB
   registers can show as setup misses there; the sign-off modes hold it by
   case analysis.
-- The repair stage routes the whole level again, which cost the partition
-  the setup that its repair had reached (+1.3 ps estimated, -48.4 ps
-  extracted after routing, E2c).
-- The repair stage's own record `reports/9_eco.timing.txt` is overwritten by
-  the stage report of the same name; its figures are in the stage's log.
+- The repair stage routes the whole level again, which costs the partition
+  most of the setup that its repair reaches (+1.4 ps estimated, -43.5 ps
+  extracted after routing, E3). Keeping the untouched wires and routing
+  only the changed nets ran out of memory in the detailed route's first
+  pass (E3b, E3c: about 0.75 GB for each percent of the pass at four
+  threads), so no repair round routes only what it changes yet.
+- The partition's repair stage was last run (E3) before the reroute's
+  global route was made resistance-aware (commit be46678), so `make` runs
+  it again. That setting left the partition's global route estimate
+  unchanged (-54.5 and -55.5 ps on E3's database).
 - In the flat run on placed databases (estimated parasitics, ideal clocks),
   an inverter at the top drove a partition's `hold_select` pin with a
   1.06 ns slew that the partition's view hides; the partition's views now
@@ -251,8 +256,9 @@ its sign-off use the views written from the routed partition. Each level has
 a repair stage on its routed database (`make part-eco`, `make top-eco`): it
 extracts the routed wires, repairs slew, load, setup and hold, legalizes
 only the new and resized cells, and routes the whole level again with the
-routing stages' settings. Rerouting only the repaired nets was tried on the
-partition and did not serve (record E2 in `runs/`). The LEFs of the placed
+routing stages' settings, except that the global route weighs layer
+resistance for the most critical nets. Rerouting only the repaired nets was
+tried on the partition and did not serve (records E2 and E3 in `runs/`). The LEFs of the placed
 and the routed partition must be identical, and the build stops if they are
 not.
 
