@@ -679,4 +679,4 @@ The records below give the reports' own lines, the cause and the fix.
    d3_partition_route_and_repair
    dt4_route_repair_and_signoff
 
-Pictures of P5 and T4 after detailed placement, of DT1 after detailed routing and of the partition's final database of E2c (``khiva_part_routed.png``) are in ``images/``.
+Pictures of both levels after detailed placement (GT4 and G21) and of their final databases (E5 and E3) are in ``images/``, made by ``make pictures``.
