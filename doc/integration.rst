@@ -153,15 +153,15 @@ Clocks and resets
    * - Clock
      - Frequency
      - Relation
-     - Mean register arrival in S2, SS / TT / FF (ps)
+     - Mean register arrival in S6, SS / TT / FF (ps)
    * - ``clk``
      - 1.0 GHz
      - core clock
-     - 634 / 476 / 387
+     - 541 / 402 / 324
    * - ``pclk``
      - 200 MHz
      - asynchronous to ``clk``
-     - 254 / 200 / 170
+     - 98 / 69 / 54
    * - ``clk`` and ``pclk`` in shift
      - 100 MHz
      - both from the tester, in phase
@@ -249,22 +249,21 @@ cross the block, M7 straps (0.544 um at a 10.8 um pitch) cover the whole
 block and join the partitions' M6 supply pins, and M5 and M6 straps at a
 5.4 um pitch feed the M1 and M2 rails outside the partitions.
 
-Sign-off run S2 estimates 28.62 mW at TT (0.7 V) on the bench's workload of
-2,025 ns. It is an estimate, because the register file and uniform SRAM
-models are typical-only and S2 took the partitions from their timing views.
-Those views carry no power data, so S2 counts each partition at 0 mW, and
-the figure covers the top's own cells and the two uniform macros only. S2's
-static drop is 1.43% on VSS and 1.33% on VDD against the top's 2.0% share,
-with the same power figures and with every M9 strap fed over its whole
-length.
+Sign-off run S6 estimates 328.4 mW at TT (0.7 V) on the bench's workload of
+2,025 ns, counting each partition at the 75.7 mW of its own run S4. Of the
+partition's figure, 56.5 mW is in the eight register files as their
+typical-only Liberty gives it, 3.9 mW in the clock network and 1.2 mW is
+leakage. The figures are estimates, because the register file and uniform
+SRAM models are typical-only.
 
-The partition's own run S3 (its routed and repaired database of E2c)
-estimates 75.5 mW per partition at TT on the same workload, 56.5 mW of it in
-the eight register files as their typical-only Liberty gives it, 3.9 mW in
-the clock network and 1.2 mW of leakage. Its static drop is 0.854% on VSS
-and 0.817% on VDD against the partition's 0.5% share, worst at a register
-file. With four partitions the block draws about 330 mW at TT, an estimate
-that adds S3's figure four times to S2's.
+The partition's static drop is 0.854% on VSS and 0.817% on VDD against its
+0.5% share, worst at a register file (S4). The top's is 40.9% on VSS and
+38.3% on VDD against its 2.0% share (S6), worst at the port buffers on the
+north edge and at cells just below the partition row. The top's M5 straps
+stay out of the strip above the partitions and end 2.5 um below them, so
+the rails in those two bands are fed only from the channels between the
+partitions. This must be corrected before the block is used; until then
+the drop figures of the top describe that fault, not the grid's design.
 
 Scan
 ----
@@ -332,19 +331,20 @@ Hand-off views
 Status and limits
 -----------------
 
-The design is not signed off. Both levels' first full sign-off runs failed
-(S1 for the partition, S2 for the top). The flat run on S1 and S2 gives
--695.2 ps of setup at SS inside ``u_part1``, -609.0 ps across the partition
-boundary and -234.8 ps at the top, and -163.0 ps of hold at SS. The misses
-still pending are listed, each with its figure, under Status in the
-Khiva-OC README.
+The design is not signed off. The partition's sign-off run S4 and the top's
+S6 leave setup, slew and the static drop open at both levels, and port skew
+at the top. The flat run on S4 and S6 meets hold at SS and FF and setup at
+FF, and misses setup at SS by 188.5 ps across the partition boundary (the
+write commands to ``u_part0``), 33.9 ps inside the top and 20.9 ps inside a
+partition. The misses still pending are listed, each with its figure and
+cause, under Status in the Khiva-OC README.
 
 The following were not checked:
 
-- the block's total power, and its static drop with the partitions' current (see Power)
+- the block's static drop with the partitions' current (see Power)
 - the static drop with the core's own feed points on the M9 straps
 - the SRAMs' internals, which have neither layout nor a slow or fast timing view
-- most of the layout by DRC, because the deck ran on 279 of 1,392 windows at the top (S2) and 36 of 168 in the partition (S1)
+- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S6) and 36 of the partition's 168 (S4)
 - antennas, for which the kit has no rules
 - timing through the clock gates in the ``shift`` mode, because with ``scan_en`` high OpenSTA passes no rising edge through the kit's clock-gate view, so a plain session reports the gated registers as unconstrained
 - test patterns and fault coverage, since no patterns were generated

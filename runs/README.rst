@@ -648,6 +648,28 @@ routing. Area is the standard-cell area in the placed database.
      - 4 router markers
      - 44,480
      - 52.1%
+   * - S6
+     - khiva_oc
+     - 444a2ed on E5
+     - signoff
+     - -80.9
+     - -210
+     - +7.5 (FF)
+     - 
+     - drc and lvs pass, 4 router markers
+     - 34,065 placed, 44,480 with taps
+     - 52.1%
+   * - FL2
+     - both
+     - 444a2ed, S4 and S6
+     - flat timing, extracted
+     - -188.5 (SS, boundary)
+     - not reported
+     - +7.5 (FF)
+     - 
+     - 
+     - 
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate

@@ -298,3 +298,73 @@ build/khiva_part/9_eco.odb``), so the top's views are E3's.
 Setup and hold improved as the global route had predicted. The slew at the
 north output buffers did not: their nets are not among the most critical
 tenth, so the router still takes them up the channels on M3.
+
+Sign-off of E5 (S6), the flat run (FL2) and the targets
+-------------------------------------------------------
+
+S6 (``signoff run signoff/khiva_oc.toml --record`` on commit 444a2ed, E5's
+database with E3's partition) took 86 minutes and ended ``SIGNOFF FAIL``:
+21 checks passed, ``gatesim`` and ``drc`` failed only because their pending
+rows, which S5 had shown to be empty, were removed after S6 had read the
+list, and ``ir`` failed because its row was added after that too. Open:
+slack, clocks, electrical, routing and levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S5 (E4)
+     - S6 (E5)
+   * - Setup at SS (ps), failing endpoints, total
+     - -155.4, 47, -1.751 ns
+     - -80.9, 6, -0.210 ns
+   * - Worst hold (ps)
+     - -35.2 at FF, 23 endpoints
+     - +7.5, met at SS, TT and FF
+   * - Port skew at SS
+     - 91.9 ps, 404 of 1,220 registers
+     - 57.9 ps, 150 of 1,220
+   * - Clock slew at TT
+     - 198.8 ps on 21 pins
+     - passes (51.2 ps)
+   * - Pins over the slew limit at SS, worst
+     - 363, 0.667 ns
+     - 212, 0.696 ns
+   * - Static drop, VSS
+     - 40.9%
+     - 40.9%
+   * - Workload power at TT
+     - not recorded here
+     - 328.4 mW, each partition at 75.7 mW
+
+The flat run FL2 (``make flat-timing`` on the outputs of S4 and S6, both
+levels' netlists and extracted parasitics, propagated clocks, one session a
+corner and mode, 18 min 37 s) ended ``FLAT FAIL: 3 failures``:
+
+::
+
+  SS     func   setup  partition       -20.9  u_part1/u_bank1/read_exchange$_DFF_P_/QN -> u_part1/u_collector/gen_operand[27].data[73]$_DFF_P_/D
+  SS     func   setup  top             -33.9  u_exchange/input_select[49]$_SDFF_PP0_/QN -> u_exchange/ret_data[142]$_DFF_P_/D
+  SS     func   setup  boundary       -188.5  u_wb_select/wr_select[2]$_SDFF_PP0_/QN -> u_part0/u_bank1/u_sram_lo/u_macro/wmask_in[0]
+  FF     func   hold   top               7.5  u_bank_sched/g_entry[3].stored[49]$_DFF_P_/QN -> u_bank_sched/disp_swizzle[9]$_DFF_P_/D
+
+Every hold check and every FF setup check is met, and ``check_setup``
+reports no line in any corner and mode. The earlier flat run on S1 and S2
+had missed setup by 695.2 ps and hold by 163.0 ps. The buses that miss at
+SS are ``wr_*`` (-188.5 ps), ``xchg_ret_*`` (-69.6 ps), ``wb_*`` (-43.9 ps)
+and ``hold_*`` (-35.1 ps). ``make bus-plan`` now passes on this run, once the
+issue bus took its figure from it, and regenerated the bus table.
+
+``make targets`` on E3, E5, S4, S6 and FL2 failed on three targets: the
+partition's utilization at the floorplan (46.5% once the synthesis buffers
+are removed, against 48% +- 0.5 point), the summed static drop (41.7%) and
+the flat clock spread (115.4 ps at SS, judged by the flat slack). Channels
+(at most 8.21 um) and the SLVT share (10.3% partition, 4.3% top, 9.5% of
+both levels) pass.
+
+The scan shift and four-state simulations passed on both final databases
+(8 and 38 chains), and ``make handoff`` built every view from them.
+
+Not run: ``make signoff`` from a clean checkout, and the partition's repair
+stage on commit be46678, which ``make`` will run again (its global route
+estimate with the change was the same as without, see above).

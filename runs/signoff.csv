@@ -9,14 +9,14 @@ khiva_oc,core_area_um2,134667
 khiva_oc,die_area_um2,134676
 khiva_oc,excepted_endpoints,496
 khiva_oc,exceptions,8
-khiva_oc,hold_slack_ns,-0.035214
+khiva_oc,hold_slack_ns,0.007454
 khiva_oc,max_delays_ns,11
 khiva_oc,period_ns,1
-khiva_oc,power_mw,328.46
-khiva_oc,setup_slack_ns,-0.155348
+khiva_oc,power_mw,328.372
+khiva_oc,setup_slack_ns,-0.080857
 khiva_oc,synth_cells,13040
 khiva_oc,timed_endpoints,29004
-khiva_oc,wire_length_um,830317
+khiva_oc,wire_length_um,795929
 khiva_part,bench_balanced_pairs_per_kcycle,1000
 khiva_part,bench_pairs_per_kcycle,1000
 khiva_part,bench_read_latency_cycles,5

@@ -12,43 +12,48 @@ hardened partition, `khiva_part`, each serving four lanes.
 
 ![khiva_part after detailed routing and repair (run E2c): the register file macro row along the south edge with its bank channels, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
-The design is **not signed off**. The partition is routed with no router
-marker, and its sign-off run (S3) passed every check, DRC, LVS and the
-netlist simulations among them, except three: it misses setup by 68.3 ps at
-SS, the slew limit on 20 pins and its 0.5% share of the IR drop (0.854%).
-Ten checks of S3 failed only on pending rows that had nothing left under
-them, and those rows were removed. The top was
-rebuilt on the new partition to global route (GT3: no overflow, setup
--105.6 ps at SS, hold -65.5 ps at FF). Its detailed route was started at
-four threads and had not finished when this was written, so the top's last
-routed database and sign-off run are still DT1 and S2, on an earlier flow.
-Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Both levels are routed and repaired on
+the current flow: the partition with no router marker (E3), the top with
+four (E5). In the flat run across both levels with extracted parasitics, on
+the sign-off runs S4 and S6, every hold check passes at SS and FF and every
+setup check passes at FF; at SS setup misses by 188.5 ps on the write
+commands to the far west partition, by 33.9 ps inside the top and by
+20.9 ps inside a partition. The partition's own sign-off run (S4) passes
+every check except setup (-61.1 ps at SS), slew (2 pins) and its 0.5% share
+of the static IR drop (0.854%). The top's run (S6) misses setup by 80.9 ps
+at SS, the slew limit on 212 pins, port skew at SS (57.9 ps against 50 ps)
+and, by far, its IR share: 40.9%, because the top's M5 straps were kept
+out of the bands beside the partition row (run T7), which left the rails
+there unfed. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -68.3 ps (SS, 186 endpoints), hold +6.0 ps | S3, c34b518 on E2c (39806d7) |
-| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -48.4 ps, +0.4 ps | E2c, 39806d7 |
+| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -188.5 ps across the boundary (write commands to `u_part0`), -33.9 ps in the top, -20.9 ps in a partition; setup at FF met; hold met at SS (+26.5 ps) and FF (+7.5 ps) | `make flat-timing` on S4 and S6 |
+| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -61.1 ps (SS, 102 endpoints), hold +5.5 ps (FF) | S4, 5776aa6 on E3 |
+| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -43.5 ps, -1.0 ps | E3, 5776aa6 |
 | Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -55.2 ps, -3.1 ps; overflow 23 | G21, 127801b |
-| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -105.6 ps, -65.5 ps; overflow 0 | GT3, b06ef64 with G21's views |
-| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -596.4 ps (SS); hold -155.4 ps (SS), -140.4 ps (FF) | S2, 4c53ea3 on DT1 with D2's views |
-| Slew and capacitance | 0.32 ns, Liberty limits | partition 20 pins over the slew limit, worst 0.382 ns (S3); top 1,347 pins (S2) | S3, S2 |
-| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S3); top 1 marker and 40 DRC markers (DT1, S2) | S3, S2 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.854% VSS, 0.817% VDD (S3); top 1.43% VSS, 1.33% VDD (S2) | S3, S2 |
-| Partition power, workload | estimate | 75.5 mW | S3 |
-| Partition register clock insertion | as low as the tree allows | 138.8 ps (register file read clocks) to 397.7 ps at SS; 296.1 ps of latency in the views | E2c |
-| Flat timing, both levels, extracted | setup and hold >= 0 | setup -695.2 ps (SS, inside u_part1), -609.0 ps across the boundary; hold -163.0 ps (SS, scan_out[5]) | `make flat-timing` on S1 and S2 outputs |
-| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S3 |
-| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S3 |
-| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S3 |
-| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S3 |
-| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S3 |
-| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S3 |
-| Partition utilization at floorplan | 48% | 47.9% cells and macros as synthesized (135 x 117.72 um); 46.5% once the synthesis buffers are removed | G21 |
-| Partition outline | at most 16,000 um2 | 15,892 um2 | S3 (goals) |
-| SLVT share of cells | at most 28% | 10.0% partition (E2c), 3.1% top (GT3) | E2c, GT3 |
-| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S3 |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -80.9 ps (SS, 6 endpoints); hold met | S6, 444a2ed on E5 with E3's views |
+| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -80.9 ps, +7.5 ps | E5, be46678 |
+| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -104.4 ps, -79.7 ps; overflow 0 | GT4, 406e81e with G21's views |
+| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition 28.0 ps, 28.7 ps (S4); top port skew 57.9 ps at SS on 150 of 1,220 registers, clock slew passes (S6) | S4, S6 |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition 2 pins over the slew limit, worst 0.370 ns (S4); top 212 pins, worst 0.696 ns at the load-return output buffers (S6) | S4, S6 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S4); top 4 markers, drc and lvs pass (E5, S6) | S4, S6 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.854% VSS, 0.817% VDD (S4); top 40.9% VSS, 38.3% VDD (S6); summed 41.7% VSS | S4, S6, `make targets` |
+| Partition power, workload | estimate | 75.7 mW at TT | S4 |
+| Block power, workload | estimate | 328.4 mW at TT, each partition counted at its own 75.7 mW (S4) | S6 |
+| Partition register clock insertion | as low as the tree allows | 138.0 ps (register file read clocks) to 403.4 ps at SS; mean register arrival 349.7 ps (S4); 295.9 ps of latency in the views | E3, S4 |
+| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S4 and S6 |
+| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S4 and S6 |
+| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S4 |
+| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S4 |
+| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S4 |
+| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S4 |
+| Partition utilization at floorplan | 48% | 47.9% cells and macros as synthesized (135 x 117.72 um); 46.5% once the synthesis buffers are removed, which `make targets` fails against 48% +- 0.5 point | G21, `make targets` |
+| Partition outline | at most 16,000 um2 | 15,892 um2 | S4 (goals) |
+| SLVT share of cells | at most 28% | 10.3% partition, 4.3% top, 9.5% of both levels | `make targets` on E3 and E5 |
+| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S4 |
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
 
@@ -61,50 +66,53 @@ their typical-only models and are estimates.
 ## Status
 
 Closed: the specification, plan and design review; the reference model, the
-RTL of both levels and the bench (all twelve runs pass at both levels); sizing
-at five collector entries; constraints by level and mode; the flow of both
-levels through global route; the partition's detailed route and its repair
-stage (D3, E2c: no router marker); at the partition, sign-off's structure,
-constrained, equiv, rtl, gatesim, power, clocks, routing, drc, lvs,
-crossings, grid, macros, coverage and mutants checks (S3), and the scan
-shift and four-state simulations of its final database (all 8 chains, no
-unknown control output); the scan shift, four-state, flat timing and target
-scripts with their bad-input cases; CI.
+RTL of both levels and the bench (all twelve runs pass at both levels);
+sizing at five collector entries; constraints by level and mode; the flow of
+both levels to GDS with a repair stage on each routed database; hold in the
+flat run and in both levels' sign-off runs; at the partition, every sign-off
+check except slack, electrical and ir (S4); at the top, every check except
+slack, clocks, electrical, ir, routing and levels (S6, which also failed
+gatesim and drc only on two pending rows that had nothing left under them
+and were removed while it ran); the scan shift and four-state simulations
+of both final databases (8 and 38 chains, no unknown control output); the
+hand-off views (`make handoff`); the bus plan and pin table generated from
+the final databases; CI.
 
-Open:
+Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
-- Partition setup (-68.3 ps at SS in S3). The repair stage reached +1.3 ps
-  in its estimate, and routing the partition again lost it; the worst path
-  is a write mask select that repair strung along the register file's pin
-  edge. A second repair round and a repair that routes only what it changes
-  are open (E2a and E2b show why the latter failed).
-- Partition slew (20 pins) and IR drop (0.854% against 0.5%, worst on a
-  register file).
-- The top's detailed route on the new partition, its repair stage on the
-  routed partition's views, its sign-off, and the flat timing, bus plan,
-  pin table and targets on both final databases. The top's figures in the
-  table above from S2 and DT1 are from the earlier flow.
-- Release 1.0 and `make handoff` on the final databases.
+- The top's static drop (40.9%). The rails in the strip above the
+  partitions and in the 2.5 um band below them have no strap above them
+  (design review row W2). A supply connection into both bands that keeps
+  off the pins' tracks changes the top's floorplan and was not tried.
+- Setup on the write commands (flat -188.5 ps, partition -61.1 ps, top
+  -80.9 ps): the write mask select runs from the centre to the far
+  partition and then through a chain of about ten repeaters along the
+  register file's mask pins, with three hold buffers on the same path.
+- The top's slew (212 pins): the load-return output and other nets from
+  below the row climb the channels on M3 instead of crossing the partitions
+  on M7, because the reroute weighs layer resistance only for the most
+  critical tenth of the nets (E5).
+- The partition's static drop (0.854% against 0.5%, worst on a register
+  file crossed by one M5 strap pair), port skew at the top (57.9 ps at SS),
+  the top's four router markers at a uniform memory's edge.
+- Release 1.0: no `make signoff` from a clean checkout has been run, and
+  nothing is signed off.
 
-Changes since the partition's global route G17 (records G19 to G21, T7, T8,
-GT3, D3 and E2 in `runs/`):
+Changes since GT3 (records GT4 to S6 in
+`runs/dt4_route_repair_and_signoff.rst`):
 
-- The partition's pins keep off the supply straps (72 pins had stood in line
-  with one), its placement counts the pins (the operand registers stood up
-  to 96 um from them), and its 3,094 synthesis buffers are removed before
-  placement. Global route overflow fell from 98 (G17) to 23, routing usage
-  from 61% to 48%, and the detailed route from 3 h 16 min with 492 markers
-  (D2) to 43 min with none (D3).
-- The top's pins keep off its straps, its M5 straps stop 2.5 um short of
-  the partitions' pin edges (design review row W2), the load-return valid
-  pins stand at the middle of their buses, the broadcast nets get repeaters,
-  and the scan chain heads get hold margin (GT3).
-- The assertions start at a reset seen once the reset pipeline has filled
-  (commit 3e871a8): the 36 runs from the random start that had stopped on an
-  assertion now pass, and so do the partition's netlist simulations (S3).
-- The bench's write-back stimulus fault at seed 14 is fixed (84f46d2), and
-  the interface specification counts delivered pairs in the warp
-  scheduler's bank limit.
+- The top is placed at a density of 0.50: the detailed route's first pass
+  halved (11,981 markers against 24,288) and the whole route took 46 min at
+  8 threads (DT4).
+- The repair stage repairs with margins of 50 ps for setup, 15 ps for hold
+  and 20% for slew and load, from what the reroute cost E2c: the
+  partition's sign-off went from -68.3 to -61.1 ps and from 20 slew pins to
+  2 (S4).
+- The repair stage's reroute weighs layer resistance for the most critical
+  tenth of the nets: the top's extracted setup went from -155.3 to -80.9 ps
+  and hold from -35.2 to +7.5 ps (E4, E5).
+- The top's crossing entry for the scan output was removed, since no
+  crossing reaches it, and `crossings` passes.
 
 RTL freeze: the RTL of commit f387b90 was frozen. It has changed three times
 since, each for a reason named in its commit: the assertions start at the
