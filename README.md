@@ -219,11 +219,13 @@ Known weaknesses:
   global route was made resistance-aware (commit be46678), so `make` runs
   it again. That setting left the partition's global route estimate
   unchanged (-54.5 and -55.5 ps on E3's database).
-- In the flat run on placed databases (estimated parasitics, ideal clocks),
-  an inverter at the top drove a partition's `hold_select` pin with a
-  1.06 ns slew that the partition's view hides; the partition's views now
-  give every input a 320 ps transition limit, but the flat run has not been
-  repeated.
+- The flat run (FL2) counts 248 pins over the slew limit at SS and 121 at
+  FF across both levels, which it reports but does not judge; the two
+  sign-off runs judge each level's own pins (2 and 212 at SS).
+- The top's flow repairs against the partition's views, which give each
+  partition's registers a mean clock latency of 295.9 ps at SS; in the flat
+  run the partitions' own registers average 308.5 to 311.1 ps from their
+  clock pins, 12.6 to 15.2 ps more.
 
 ## Layout of the repository
 
