@@ -41,7 +41,7 @@ suppress_message PPL 70
 
 # outline
 # four partitions in one row under the north edge, with 8 um channels between
-# them and at both ends and a 5 um strip above them for the port buffers
+# them and at both ends and a 5 um strip above them for the north ports' wires
 set channel 8.0
 set strip 5.0
 set die_height 232.2
@@ -83,6 +83,26 @@ for {set p 0} {$p < 4} {incr p} {
   lappend part_x $x
 }
 
+# rows under the partition row
+# The band under the partitions gets no supply strap (see the supply grid),
+# so it keeps no rows. The top's M5 straps stop at the last rail of their own
+# net below the partition grid's halo, up to two rows under its edge, so the
+# band takes those two rows too. The strip above the partitions keeps its
+# rows for the few repeaters of the controls that run along it; they are fed
+# from the channels.
+set part_top [expr {$part_y + $part_height}]
+set south_gap 2.5
+set band_bottom [expr {$part_y - $south_gap - 2 * $row_height}]
+set trimmed 0
+foreach row [$block getRows] {
+  set y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
+  if {$y + $row_height > $band_bottom && $y < $part_y} {
+    odb::dbRow_destroy $row
+    incr trimmed
+  }
+}
+utl::report [format "rows: %d removed from %.2f to %.2f um" $trimmed $band_bottom $part_y]
+
 # uniform macros
 # at the centre under the partition row, pins facing each other across the
 # scheduler, 12 um below the partitions for the command and broadcast buses
@@ -95,6 +115,21 @@ place_macro -macro_name u_uniform/u_sram0/u_macro \
   -location [list [expr {round(($centre - $sram_gap / 2.0 - $sram_width) / 0.432) * 0.432}] $sram_y] -orientation MY
 place_macro -macro_name u_uniform/u_sram1/u_macro \
   -location [list [expr {round(($centre + $sram_gap / 2.0) / 0.432) * 0.432}] $sram_y] -orientation R0
+
+# routing keep-out under and over the uniform macros
+# Their obstructions on M1 to M4 reach the outline, and the router left M3
+# spacing markers 13 nm below u_sram0's south edge (DT4, E4, E5). A band of
+# 0.2 um on those layers along the south and north edges keeps wires at
+# spacing; the pins lie on the sides.
+set keep_out [ord::microns_to_dbu 0.2]
+foreach name {u_uniform/u_sram0/u_macro u_uniform/u_sram1/u_macro} {
+  set box [[$block findInst $name] getBBox]
+  foreach layer_name {M1 M2 M3 M4} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $keep_out}] [$box xMax] [$box yMin]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keep_out}]
+  }
+}
 
 # keep-out around macros and partitions
 set halo 1.0

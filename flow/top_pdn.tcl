@@ -25,11 +25,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The M5 straps end 2.5 um below the partitions' south edges, so that a wire
 # to a partition pin in line with a strap can step round its end, and none
 # run in the strip above the partitions, where the north ports lie straight
-# above their partition pins. The strip's rails are fed from the channels,
-# as they were before, because no M6 strap crosses the strip.
-set part_top [expr {$part_y + $part_height}]
+# above their partition pins. The band under them has no rows, and the
+# strip's rails are fed from the channels (see the floorplan).
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells khiva_part \
-  -orient {R0} -halo [list 0.5 2.5 0.5 [expr {$die_height - $part_top}]]
+  -orient {R0} -halo [list 0.5 $south_gap 0.5 [expr {$die_height - $part_top}]]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # uniform macros
