@@ -119,12 +119,13 @@ place_macro -macro_name u_uniform/u_sram1/u_macro \
 # routing keep-out under and over the uniform macros
 # Their obstructions on M1 to M4 reach the outline, and the router left M3
 # spacing markers 13 nm below u_sram0's south edge (DT4, E4, E5). A band of
-# 0.2 um on those layers along the south and north edges keeps wires at
-# spacing; the pins lie on the sides.
+# 0.2 um along the south and north edges keeps wires at spacing. It stops at
+# M3, because the first M4 pin lies 0.05 um above the south edge and a band
+# on M4 left a marker at each macro's lower pin corner (DT5).
 set keep_out [ord::microns_to_dbu 0.2]
 foreach name {u_uniform/u_sram0/u_macro u_uniform/u_sram1/u_macro} {
   set box [[$block findInst $name] getBBox]
-  foreach layer_name {M1 M2 M3 M4} {
+  foreach layer_name {M1 M2 M3} {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
     odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $keep_out}] [$box xMax] [$box yMin]
     odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keep_out}]
