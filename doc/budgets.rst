@@ -104,13 +104,13 @@ clock-to-output (795 = 1,000 - 30 - 110 - 65).
    * - ``wb_*``
      - in
      - top port, 500 ps input budget
-     - 40 (wire across the north strip)
+     - 40 (port buffer in the north strip)
      - 540
      - 330
    * - ``opd_data``
      - out
      - top port, 350 ps output budget
-     - 40 (wire across the north strip)
+     - 40 (port buffer in the north strip)
      - 390
      - 405
    * - ``xchg_out_data``

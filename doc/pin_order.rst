@@ -19,9 +19,8 @@ Operands and results
 
 The operand and result pins of a lane lie over the partition that serves the
 lane. Each top pin stands straight above the partition pin that it connects
-to, on the same layer, so that the connection is a straight wire of about
-5 um through the strip between the partitions and the die edge, with no top
-cell on it. Within
+to, on the same layer, so that the connection runs north through the port
+buffers in the strip between the partitions and the die edge. Within
 partition p, the pins run west to east in this order:
 
 #. Lane by lane, local lanes 0 to 3, that is lanes L = 4p to 4p+3.

@@ -323,11 +323,11 @@ and the wire across the top, the partition's share is the rest of 760 ps.
    * - ``wb_valid``, ``wb_mask``, ``wb_data``
      - in
      - 540
-     - the top port's 500 ps and about 40 ps of wire and the partition's input buffer
+     - the top port's 500 ps and about 40 ps through the strip's port buffer
    * - ``opd_data``
      - out
      - 390
-     - the top port's 350 ps and about 40 ps of wire and the partition's output buffer
+     - the top port's 350 ps and about 40 ps through the strip's port buffer
    * - ``xchg_out_data``
      - out
      - 300
@@ -384,12 +384,10 @@ placer counts the pins, so every port register stands by its pin.
 
 The top is about 580 x 232 um (2.5:1). The four partitions sit in one row
 along the north edge with 8 um channels between them and at both ends
-(4 x 135 + 5 x 8 = 580 um). A strip of about 5 um lies between the
-partitions and the north die edge. The top ports of ``opd_``, ``wb_`` and
-``ldret_out_`` lie in the same x order as the partition pins, and each
-connection is a straight wire across the strip with no top cell on it, so
-that the strip holds only the few repeaters of the controls that run along
-it from the centre channel. Below the row, the bank
+(4 x 135 + 5 x 8 = 580 um). A strip of about 5 um between the partitions and
+the north die edge holds the top's port buffers for ``opd_``, ``wb_`` and
+``ldret_out_``, and the top ports lie in the same x order as the partition
+pins so that each connection runs straight north. Below the row, the bank
 scheduler, write-back selection, exchange and the two uniform macros stand at
 the centre, so that every partition is at most about 350 um away. Issue and
 APB logic stand at the west edge beside their ports. Load-return station 1
@@ -413,8 +411,8 @@ the top, because the two levels' drops add.
 The top's M5 straps end at least 2.5 um below the partitions' south edges
 and do not run in the strip above them, so that no partition pin faces a
 strap end. The rows in the band under the partitions that no strap reaches
-are removed, and the strip's rails are fed only from the channels, which is
-enough for the few cells that stand there.
+are removed. The strip's rails are fed only from the channels, which is not
+enough for its port buffers (see the design review, row W2).
 
 Clock and scan
 --------------

@@ -575,39 +575,9 @@ close $handle
 report_checks -path_delay min -scenes ff -group_path_count 20 -format end >> $clock_report
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end >> $clock_report
 
-# load return drivers
-# the load return's nets to the north ports were kept from buffering since
-# global placement; each crosses the row on M7 from station 2, so its driver
-# is sized here and any repeater stays beside it
-set load_nets {}
-foreach net [$block getNets] {
-  if {![$net isDoNotTouch] || ![llength [$net getBTerms]]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      dict set load_nets [$net getName] 1
-    }
-  }
-}
-set held {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $load_nets [$net getName]]} {
-    lappend held [get_nets [$net getName]]
-  }
-}
-unset_dont_touch [lmap name [dict keys $load_nets] {get_nets $name}]
-set_dont_touch $held
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_touch $held
-utl::info FLW 84 "load return: [dict size $load_nets] nets to the north ports repaired"
-
 # setup at the slow corner and hold at the fast one, with both loaded
-# The hold repair added 6,658 buffers in E5 (1,934 endpoints, the worst at
-# the load return's station 1), and the top has 4,700 cells fewer since the
-# north ports lost their port buffers, so it may add up to 30% of the cells.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 20
 
 # scan chain heads
 # the first flops of the clk chains lie in the exchange, clocked up to 130 ps

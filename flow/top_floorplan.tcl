@@ -88,8 +88,7 @@ for {set p 0} {$p < 4} {incr p} {
 # so it keeps no rows. The top's M5 straps stop at the last rail of their own
 # net below the partition grid's halo, up to two rows under its edge, so the
 # band takes those two rows too. The strip above the partitions keeps its
-# rows for the few repeaters of the controls that run along it; they are fed
-# from the channels.
+# rows for the port buffers.
 set part_top [expr {$part_y + $part_height}]
 set south_gap 2.5
 set band_bottom [expr {$part_y - $south_gap - 2 * $row_height}]

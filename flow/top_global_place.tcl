@@ -42,13 +42,7 @@ set sram_east [[$block findInst u_uniform/u_sram1/u_macro] getBBox]
 # pin above it
 set strip [expr {8 * $row_height}]
 set station1_top [expr {$first_row + $strip}]
-set station2_top 0.0
-foreach row [$block getRows] {
-  set row_top [expr {[ord::dbu_to_microns [lindex [$row getOrigin] 1]] + $row_height}]
-  if {$row_top < $row_south} {
-    set station2_top [expr {max($station2_top, $row_top)}]
-  }
-}
+set station2_top [expr {$first_row + floor(($row_south - $halo - $first_row) / $row_height) * $row_height}]
 set station2_bottom [expr {$station2_top - $strip}]
 add_region $block station1 [list $row_west $first_row $row_east $station1_top] {^u_ldret_station1/}
 add_region $block station2 [list $row_west $station2_bottom $row_east $station2_top] {^u_ldret_station2/}
@@ -147,29 +141,6 @@ repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 unset_dont_touch $held
 global_connect
 utl::info FLW 67 "broadcast: [dict size $broadcast] nets with repeaters"
-
-# north ports over the partitions
-# Their nets run straight down to a partition pin or, for the load return,
-# over the row on M7 from station 2. Their buffers would fill the strip
-# above the row, whose rails are fed only from the channels, so they are kept
-# untouched; the clock tree stage releases the load return so that its
-# drivers are sized.
-set die_top [[$block getDieArea] yMax]
-set north_nets {}
-foreach bterm [$block getBTerms] {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  if {[$bterm getSigType] in {POWER GROUND} || [$box yMax] < $die_top} {
-    continue
-  }
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach part_box $part_boxes {
-    if {$x > [$part_box xMin] && $x < [$part_box xMax]} {
-      lappend north_nets [get_nets [[$bterm getNet] getName]]
-    }
-  }
-}
-set_dont_touch $north_nets
-utl::info FLW 68 "north ports over the partitions: [llength $north_nets] nets kept untouched"
 
 write_stage 3_gpl
 run_checks $out_dir/reports/3_gpl.checks.txt

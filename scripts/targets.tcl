@@ -211,7 +211,7 @@ if {[catch {
     }
   }
   set strip [expr {[um $block [$die yMax]] - [tcl::mathfunc::max {*}[lmap entry $row {lindex $entry 4}]]}]
-  detail [format "top north strip: %.2f um (north port wires, not a plain channel)" $strip]
+  detail [format "top north strip: %.2f um (port buffers, not a plain channel)" $strip]
   verdict channels_top [format "%.2f um (%s)" $widest $where] "at most $channel_limit um" [expr {$widest <= $channel_limit}]
 } message]} {
   verdict channels_top "none" "at most $channel_limit um" 0
