@@ -241,11 +241,12 @@ views leave the driving cell out.
 Flat slack
 ----------
 
-The flat run on S4 and S6 times the final netlists and extracted parasitics
-of both levels in one session a corner and mode, with propagated clocks and
-each partition's parasitics read into its instance. S4 is the partition's
-sign-off run on its repaired database of E3 (route D3), and S6 the top's on
-its repaired database of E5 (route DT4). The figures below are from the
+The flat run on S4 and S7 (FL3) times the final netlists and extracted
+parasitics of both levels in one session a corner and mode, with propagated
+clocks and each partition's parasitics read into its instance. S4 is the
+partition's sign-off run on its repaired database of E3 (route D3), and S7
+the top's on its repaired database of E6 (route DT5), whose north ports over
+the partitions had no port buffers. The figures below are from the
 ``func`` mode, and the design does not yet meet timing at SS. Slack on
 ``wr_*``, ``xchg_out_data`` and ``uni_*`` is an estimate, because the
 register files and uniform memories at their ends have typical-only timing
@@ -262,86 +263,85 @@ models.
      - FF hold (ps)
    * - ``rd_*``
      - top to partition
-     - +101.1
-     - +271.9
-     - +476.4
-     - +108.0
+     - +157.0
+     - +265.4
+     - +509.5
+     - +103.4
    * - ``disp_*``
      - top to partition
-     - +3.6
-     - +165.5
-     - +405.6
-     - +73.0
+     - +24.5
+     - +151.5
+     - +401.4
+     - +63.5
    * - ``wr_*``
      - top to partition
-     - -188.5
-     - +217.5
-     - +275.5
-     - +99.3
+     - -95.9
+     - +197.6
+     - +289.4
+     - +82.6
    * - ``hold_*``
      - top to partition
-     - -35.1
-     - +206.0
-     - +310.8
-     - +101.3
+     - -10.3
+     - +210.9
+     - +334.8
+     - +90.2
    * - ``rst_n``
      - top to partition
-     - +273.0
-     - +241.1
-     - +584.5
-     - +90.4
+     - +235.4
+     - +241.2
+     - +557.5
+     - +89.3
    * - ``uni_*``
      - top to partition
-     - +56.8
-     - +213.0
-     - +351.2
-     - +101.5
+     - +27.2
+     - +221.3
+     - +352.8
+     - +106.5
    * - ``xchg_ret_*``
      - top to partition
-     - -69.6
-     - +176.8
-     - +280.0
-     - +58.4
+     - -54.6
+     - +179.1
+     - +273.8
+     - +64.4
    * - ``xchg_out_data``
      - partition to top
-     - +40.4
-     - +147.4
-     - +302.2
-     - +81.3
+     - +53.8
+     - +135.8
+     - +305.7
+     - +73.5
    * - ``opd_data``
      - partition to top port
-     - +220.9
-     - +99.3
-     - +439.7
-     - +44.5
+     - +242.0
+     - +81.0
+     - +450.6
+     - +35.2
    * - ``wb_*``
      - top port to partition
-     - -43.9
-     - +62.5
-     - +171.1
-     - +21.5
+     - -26.4
+     - +56.1
+     - +181.3
+     - +13.9
 
 The run reports no slack per group for ``scan_*``. Its worst boundary setup
-in the ``shift`` mode is +6,933.1 ps at SS, from ``scan_in[22]`` into
-``u_part2``, and +7,139.3 ps at FF, from ``u_part3`` to ``scan_out[32]``.
+in the ``shift`` mode is +6,928.7 ps at SS, from ``u_part0`` to
+``scan_out[10]``, and +7,137.1 ps at FF, from ``u_part0`` to ``scan_out[6]``.
 Its worst boundary hold in either mode is on the ``wb_data`` paths above, so
-the scan ports' hold slack is at least +62.5 ps at SS and +21.5 ps at FF.
+the scan ports' hold slack is at least +56.1 ps at SS and +13.9 ps at FF.
 
 The run ends with "FLAT FAIL: 3 failures", all of them setup at SS. Four
-port groups miss at SS and none at FF. The worst is ``wr_*`` at -188.5 ps,
-from ``u_wb_select/wr_select[2]``, east of the centre, to
-``u_part0/u_bank1/u_sram_lo/u_macro/wmask_in[0]`` at the far west. Inside
+port groups miss at SS and none at FF. The worst is ``wr_*`` at -95.9 ps,
+from ``u_wb_select/wr_select[1]``, east of the centre, to
+``u_part0/u_bank0/u_sram_hi/u_macro/wmask_in[33]`` at the far west. Inside
 the partition the mask select drives the 32 mask pins of a register file
 through a chain of about ten repeaters along the macro's pin edge. S4 alone
 already shows -61.1 ps at SS on this structure (``wr_select[6]`` to
 ``u_bank3/u_sram_hi/u_macro/wmask_in[33]``). The other two failures lie
-within one level. The top misses by -33.9 ps in its exchange
-(``u_exchange/input_select[49]`` to ``u_exchange/ret_data[142]``), and
-``u_part1`` by -20.9 ps from ``u_bank1/read_exchange`` to
-``u_collector/gen_operand[27].data[73]``.
+within one level. The top misses by -50.4 ps from ``wb_valid[1]`` to
+``u_wb_select/arrived[1]``, and ``u_part1`` by -21.1 ps from
+``u_bank1/read_exchange`` to ``u_collector/gen_operand[27].data[73]``.
 
 Every hold check passes. The worst hold slack at FF in the ``func`` mode is
-+9.6 ps in a partition, +7.5 ps at the top and +21.5 ps across the boundary.
-The run reports 248 pins over their slew limit at SS and 121 at FF, which it
++9.6 ps in a partition, +3.9 ps at the top and +13.9 ps across the boundary.
+The run reports 161 pins over their slew limit at SS and 28 at FF, which it
 does not judge, and its ``check_setup`` report has no line in any corner and
 mode.

@@ -218,26 +218,25 @@ during its own reset.
      - FF setup (ps)
      - FF hold (ps)
    * - ``ldret_in_*`` to station 1
-     - +79.8
-     - +73.9
-     - +262.2
-     - +41.2
+     - +87.3
+     - +56.4
+     - +298.5
+     - +35.3
    * - station 1 to station 2
-     - +171.9
-     - +46.5
-     - +420.1
-     - +24.0
+     - +31.6
+     - +58.8
+     - +419.7
+     - +21.7
    * - station 2 to ``ldret_out_*``
-     - +89.4
-     - +139.3
-     - +196.9
-     - +57.5
+     - +128.9
+     - +109.3
+     - +221.6
+     - +46.3
 
-The slacks are from the flat run on S4 and S6, against the 400 ps budgets
-above. Most of the output hop's wire runs up the channels between the
-partitions and along the north edge rather than over the partitions on M7
-(see the bus plan), so its slew at the port buffers exceeds the cell
-library's limit although its timing is met.
+The slacks are from the flat run on S4 and S7 (FL3), against the 400 ps
+budgets above, on a top whose north ports had no port buffers. Most of the
+output hop's wire runs up the channels between the partitions and along the
+north edge rather than over the partitions on M7 (see the bus plan).
 
 Power
 -----
@@ -249,7 +248,7 @@ cross the block, M7 straps (0.544 um at a 10.8 um pitch) cover the whole
 block and join the partitions' M6 supply pins, and M5 and M6 straps at a
 5.4 um pitch feed the M1 and M2 rails outside the partitions.
 
-Sign-off run S6 estimates 328.4 mW at TT (0.7 V) on the bench's workload of
+Sign-off run S7 estimates 326.3 mW at TT (0.7 V) on the bench's workload of
 2,025 ns, counting each partition at the 75.7 mW of its own run S4. Of the
 partition's figure, 56.5 mW is in the eight register files as their
 typical-only Liberty gives it, 3.9 mW in the clock network and 1.2 mW is
@@ -257,13 +256,13 @@ leakage. The figures are estimates, because the register file and uniform
 SRAM models are typical-only.
 
 The partition's static drop is 0.854% on VSS and 0.817% on VDD against its
-0.5% share, worst at a register file (S4). The top's is 40.9% on VSS and
-38.3% on VDD against its 2.0% share (S6), worst at the port buffers on the
-north edge and at cells just below the partition row. The top's M5 straps
-stay out of the strip above the partitions and end 2.5 um below them, so
-the rails in those two bands are fed only from the channels between the
-partitions. This must be corrected before the block is used; until then
-the drop figures of the top describe that fault, not the grid's design.
+0.5% share, worst at a register file (S4). The top's is 11.0% on VSS and
+10.5% on VDD against its 2.0% share (S7), worst in the strip between the
+partitions and the north edge. The top's M5 straps stay out of that strip,
+so its rails are fed only from the channels between the partitions, and it
+holds the port buffers of the north ports. In S7 the partitions' supply
+points themselves stand 2.92% below the supply. Both must be corrected
+before the block is used.
 
 Scan
 ----
@@ -332,11 +331,13 @@ Status and limits
 -----------------
 
 The design is not signed off. The partition's sign-off run S4 and the top's
-S6 leave setup, slew and the static drop open at both levels, and port skew
-at the top. The flat run on S4 and S6 meets hold at SS and FF and setup at
-FF, and misses setup at SS by 188.5 ps across the partition boundary (the
-write commands to ``u_part0``), 33.9 ps inside the top and 20.9 ps inside a
-partition. The misses still pending are listed, each with its figure and
+S7 leave setup, slew and the static drop open at both levels, and port
+skew, port buffers and three router markers at the top. The top of S7 (E6)
+has no port buffers on the north ports over the partitions, and the flow
+has them again since. The flat run on S4 and S7 meets hold at SS and FF and
+setup at FF, and misses setup at SS by 95.9 ps across the partition
+boundary (the write commands to ``u_part0``), 50.4 ps inside the top and
+21.1 ps inside a partition. The misses still pending are listed, each with its figure and
 cause, under Status in the Khiva-OC README.
 
 The following were not checked:
@@ -344,7 +345,7 @@ The following were not checked:
 - the block's static drop with the partitions' current (see Power)
 - the static drop with the core's own feed points on the M9 straps
 - the SRAMs' internals, which have neither layout nor a slow or fast timing view
-- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S6) and 36 of the partition's 168 (S4)
+- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S7) and 36 of the partition's 168 (S4)
 - antennas, for which the kit has no rules
 - timing through the clock gates in the ``shift`` mode, because with ``scan_en`` high OpenSTA passes no rising edge through the kit's clock-gate view, so a plain session reports the gated registers as unconstrained
 - test patterns and fault coverage, since no patterns were generated

@@ -671,6 +671,84 @@ routing. Area is the standard-cell area in the placed database.
      - 
      - 
 
+   * - X1
+     - khiva_part
+     - 6dea9d2 with a trial resize stage, from G21's global placement
+     - global route (trial, separate folder)
+     - -75.9
+     - -2,597.1 (placement parasitics)
+     - +4.1 (FF)
+     - 21
+     - not run
+     - 52,239
+     - 61.1%
+   * - GT5
+     - khiva_oc
+     - 0a90941, views of G21
+     - global route
+     - -170.7
+     - -102.5 (placement parasitics)
+     - -65.8 (FF)
+     - 0
+     - not run
+     - 36,821
+     - 51.6%
+   * - X2
+     - khiva_oc
+     - 0a90941 with a trial fan-out step after GT5's global placement
+     - global route (trial, separate folder)
+     - -142.0
+     - not reported
+     - -65.9 (FF)
+     - 0
+     - not run
+     - 40,411
+     - 51.9%
+   * - DT5
+     - khiva_oc
+     - 0a90941, views of G21
+     - detailed route
+     - -211.7 (extracted, before repair)
+     - -7,778.6
+     - -70.0 (FF)
+     - 0 (GT5)
+     - 2 router markers
+     - 36,821
+     - 51.6%
+   * - E6
+     - khiva_oc
+     - 0a90941 on DT5, views of E3
+     - repair, routed again, finish
+     - -65.3 (extracted)
+     - -156.6
+     - +3.9 (FF)
+     - not reported
+     - 3 router markers
+     - 39,042
+     - 51.7%
+   * - S7
+     - khiva_oc
+     - a9fbff6 on E6
+     - signoff
+     - -52.7
+     - -144
+     - +3.9 (FF)
+     - 
+     - drc and lvs pass, 3 router markers
+     - 39,042
+     - 
+   * - FL3
+     - both
+     - a9fbff6, S4 and S7
+     - flat timing, extracted
+     - -95.9 (SS, boundary)
+     - not reported
+     - +3.9 (FF)
+     - 
+     - 
+     - 
+     - 
+
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
 build folder at 4 threads: both checks passed and every figure was the same.
@@ -700,5 +778,6 @@ The records below give the reports' own lines, the cause and the fix.
    t7_top_pins_and_broadcasts
    d3_partition_route_and_repair
    dt4_route_repair_and_signoff
+   gt5_top_supply_and_north_ports
 
-Pictures of both levels after detailed placement (GT4 and G21) and of their final databases (E5 and E3) are in ``images/``, made by ``make pictures``.
+Pictures of both levels after detailed placement (GT5 and G21) and of their final databases (E6 and E3) are in ``images/``, made by ``make pictures``.

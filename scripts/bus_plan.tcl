@@ -116,7 +116,7 @@ set buses {
   }
   {
     name opd_* flat opd_data
-    route "straight up to the ports through the strip's port buffers, the control ports in the centre channel"
+    route "straight up across the strip to the ports, the control ports in the centre channel"
     trace {{part port {^opd_data} backward} {top port {^opd_} backward}}
     stations {
       {launch part u_operand_out/opd_data* D}
@@ -127,7 +127,7 @@ set buses {
   }
   {
     name wb_* flat wb_*
-    route "straight down from the ports through the strip's port buffers, the destination ports in the centre channel"
+    route "straight down from the ports across the strip, the destination ports in the centre channel"
     trace {{top port {^wb_} forward} {part port {^wb_} forward}}
     stations {
       {launch top wb_* "W0-1 (ALU)"}

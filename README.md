@@ -12,47 +12,50 @@ hardened partition, `khiva_part`, each serving four lanes.
 
 ![khiva_part after detailed routing and repair (run E2c): the register file macro row along the south edge with its bank channels, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
-The design is **not signed off**. Both levels are routed and repaired on
-the current flow: the partition with no router marker (E3), the top with
-four (E5). In the flat run across both levels with extracted parasitics, on
-the sign-off runs S4 and S6, every hold check passes at SS and FF and every
-setup check passes at FF; at SS setup misses by 188.5 ps on the write
-commands to the far west partition, by 33.9 ps inside the top and by
-20.9 ps inside a partition. The partition's own sign-off run (S4) passes
-every check except setup (-61.1 ps at SS), slew (2 pins) and its 0.5% share
-of the static IR drop (0.854%). The top's run (S6) misses setup by 80.9 ps
-at SS, the slew limit on 212 pins, port skew at SS (57.9 ps against 50 ps)
-and, by far, its IR share: 40.9%, because the top's M5 straps were kept
-out of the bands beside the partition row (run T7), which left the rails
-there unfed. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Both levels are routed and repaired: the
+partition with no router marker (E3), the top with three (E6). In the flat
+run across both levels with extracted parasitics, on the sign-off runs S4
+and S7 (FL3), every hold check passes at SS and FF and every setup check
+passes at FF; at SS setup misses by 95.9 ps on the write commands to the far
+west partition, by 50.4 ps inside the top and by 21.1 ps inside a
+partition. The partition's own sign-off run (S4) passes every check except
+setup (-61.1 ps at SS), slew (2 pins) and its 0.5% share of the static IR
+drop (0.854%). The top's run (S7) ends `SIGNOFF OPEN`: it misses setup by
+52.7 ps at SS, the slew limit on 129 pins, port skew at SS (55.9 ps against
+50 ps), three router markers and its 2.0% IR share (11.0%, down from 40.9%
+in S6). E6 was routed without port buffers on the north ports over the
+partitions, which sign-off rejects (`port_buffers`), so the flow has them
+again, and the strip above the partitions still needs a supply of its own.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -188.5 ps across the boundary (write commands to `u_part0`), -33.9 ps in the top, -20.9 ps in a partition; setup at FF met; hold met at SS (+26.5 ps) and FF (+7.5 ps) | `make flat-timing` on S4 and S6 |
+| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -95.9 ps across the boundary (write commands to `u_part0`), -50.4 ps in the top, -21.1 ps in a partition; setup at FF met; hold met at SS (+23.4 ps) and FF (+3.9 ps) | FL3, `make flat-timing` on S4 and S7 |
 | Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -61.1 ps (SS, 102 endpoints), hold +5.5 ps (FF) | S4, 5776aa6 on E3 |
 | Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -43.5 ps, -1.0 ps | E3, 5776aa6 |
 | Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -55.2 ps, -3.1 ps; overflow 23 | G21, 127801b |
-| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -80.9 ps (SS, 6 endpoints); hold met | S6, 444a2ed on E5 with E3's views |
-| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -80.9 ps, +7.5 ps | E5, be46678 |
-| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -104.4 ps, -79.7 ps; overflow 0 | GT4, 406e81e with G21's views |
-| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition 28.0 ps, 28.7 ps (S4); top port skew 57.9 ps at SS on 150 of 1,220 registers, clock slew passes (S6) | S4, S6 |
-| Slew and capacitance | 0.32 ns, Liberty limits | partition 2 pins over the slew limit, worst 0.370 ns (S4); top 212 pins, worst 0.696 ns at the load-return output buffers (S6) | S4, S6 |
-| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S4); top 4 markers, drc and lvs pass (E5, S6) | S4, S6 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.854% VSS, 0.817% VDD (S4); top 40.9% VSS, 38.3% VDD (S6); summed 41.7% VSS | S4, S6, `make targets` |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -52.7 ps (SS, 10 endpoints); hold met | S7, a9fbff6 on E6 with E3's views |
+| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -65.3 ps, +3.9 ps | E6, 0a90941 |
+| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -170.7 ps, -65.8 ps; overflow 0 | GT5, 0a90941 with G21's views |
+| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition 28.0 ps, 28.7 ps (S4); top port skew 55.9 ps at SS on 137 of 1,220 registers, clock slew passes (S7) | S4, S7 |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition 2 pins over the slew limit, worst 0.370 ns (S4); top 129 pins, worst 0.505 ns at the exchange's return registers (S7) | S4, S7 |
+| A buffer or pad at every port | every port that switches | partition passes (S4); top fails on 3,021 north ports that E6 left without port buffers, which the flow has again (S7) | S4, S7 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S4); top 3 markers, drc and lvs pass (E6, S7) | S4, S7 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.854% VSS, 0.817% VDD (S4); top 11.0% VSS, 10.5% VDD, worst in the strip above the partitions (S7; S6 40.9%); summed 11.9% VSS | S4, S7, `make targets` |
 | Partition power, workload | estimate | 75.7 mW at TT | S4 |
-| Block power, workload | estimate | 328.4 mW at TT, each partition counted at its own 75.7 mW (S4) | S6 |
+| Block power, workload | estimate | 326.3 mW at TT, each partition counted at its own 75.7 mW (S4) | S7 |
 | Partition register clock insertion | as low as the tree allows | 138.0 ps (register file read clocks) to 403.4 ps at SS; mean register arrival 349.7 ps (S4); 295.9 ps of latency in the views | E3, S4 |
-| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S4 and S6 |
-| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S4 and S6 |
+| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S4 and S7 |
+| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S4 and S7 |
 | Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S4 |
 | Shuffled operands | at most 9 cycles | 8 | bench, all runs, S4 |
 | Write-back to readable | at most 4 cycles | 4 | bench, all runs, S4 |
 | Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S4 |
 | Partition utilization at floorplan | 48% | 47.9% cells and macros as synthesized (135 x 117.72 um); 46.5% once the synthesis buffers are removed, which `make targets` fails against 48% +- 0.5 point | G21, `make targets` |
 | Partition outline | at most 16,000 um2 | 15,892 um2 | S4 (goals) |
-| SLVT share of cells | at most 28% | 10.3% partition, 4.3% top, 9.5% of both levels | `make targets` on E3 and E5 |
+| SLVT share of cells | at most 28% | 10.3% partition, 5.6% top, 9.7% of both levels | `make targets` on E3 and E6 |
 | Partition cells (synthesis) | lock plans 48,000 | 37,547 | S4 |
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
@@ -71,34 +74,52 @@ sizing at five collector entries; constraints by level and mode; the flow of
 both levels to GDS with a repair stage on each routed database; hold in the
 flat run and in both levels' sign-off runs; at the partition, every sign-off
 check except slack, electrical and ir (S4); at the top, every check except
-slack, clocks, electrical, ir, routing and levels (S6, which also failed
-gatesim and drc only on two pending rows that had nothing left under them
-and were removed while it ran); the scan shift and four-state simulations
-of both final databases (8 and 38 chains, no unknown control output); the
-hand-off views (`make handoff`); the bus plan and pin table generated from
-the final databases; CI.
+slack, clocks, electrical, ir, routing and levels (S7, `SIGNOFF OPEN`); the
+scan shift and four-state simulations of both final databases (8 and 38
+chains, no unknown control output, E3 and E6); the hand-off views
+(`make handoff`, from E3 and E6); the bus plan and pin table generated from
+the final databases and FL3; CI.
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
-- The top's static drop (40.9%). The rails in the strip above the
-  partitions and in the 2.5 um band below them have no strap above them
-  (design review row W2). A supply connection into both bands that keeps
-  off the pins' tracks changes the top's floorplan and was not tried.
-- Setup on the write commands (flat -188.5 ps, partition -61.1 ps, top
-  -80.9 ps): the write mask select runs from the centre to the far
-  partition and then through a chain of about ten repeaters along the
-  register file's mask pins, with three hold buffers on the same path.
-- The top's slew (212 pins): the load-return output and other nets from
-  below the row climb the channels on M3 instead of crossing the partitions
-  on M7, because the reroute weighs layer resistance only for the most
-  critical tenth of the nets (E5).
+- The top's static drop (11.0% in S7, 40.9% in S6). The band under the
+  partitions has no rows now (0.65% there in S7). The strip above the
+  partitions is fed only from the channels (design review row W2) and holds
+  the port buffers that sign-off requires at every port, so it needs a
+  supply of its own that keeps off the north pins' M3 and M5 tracks; not
+  tried. The partitions' own supply points reach 2.92% in the top's
+  analysis, so the feed over the row is short too.
+- Setup on the write commands (flat -95.9 ps, partition -61.1 ps): the write
+  mask select runs from the centre to the far partition and then through a
+  chain of about ten repeaters along the register file's mask pins, with
+  three hold buffers on the same path. A gain-based mask fan-out (trial X1)
+  did not show at global route.
+- The top's setup (-52.7 ps on `wb_valid[1]`) and slew (129 pins, worst at
+  the exchange's return registers, whose select fans out through a chain of
+  slew repair buffers and whose last gates drive long wires). The load
+  return still climbs the channels instead of crossing the partitions on
+  M7 (57 of 512 nets cross in DT5), although the global router has room on
+  M7; its cause was not found.
 - The partition's static drop (0.854% against 0.5%, worst on a register
-  file crossed by one M5 strap pair), port skew at the top (57.9 ps at SS),
-  the top's four router markers at a uniform memory's edge.
+  file crossed by one M5 strap pair), port skew at the top (55.9 ps at SS),
+  the top's three router markers at the uniform memories' pin edges (the
+  keep-out that caused two of them now stops at M3, not yet routed).
 - Release 1.0: no `make signoff` from a clean checkout has been run, and
   nothing is signed off.
 
-Changes since GT3 (records GT4 to S6 in
+Changes since S6 (records GT5 to FL3 in
+`runs/gt5_top_supply_and_north_ports.rst`):
+
+- The rows of the band under the partitions that no strap reaches are gone,
+  and the band's static drop fell from about 36% to 0.65% (S7).
+- A routing keep-out along the uniform memories' south and north edges
+  removed the four M3 markers of DT4 to E5 (DT5, E6).
+- Without port buffers on the north ports over the partitions, the top's
+  drop fell to 11.0% and its slew pins to 129 (S7), but sign-off failed
+  `port_buffers` on 3,021 ports, so the flow has the port buffers again.
+- The flat run's boundary miss fell from -188.5 to -95.9 ps (FL2, FL3).
+
+Changes from GT3 to S6 (records GT4 to S6 in
 `runs/dt4_route_repair_and_signoff.rst`):
 
 - The top is placed at a density of 0.50: the detailed route's first pass
