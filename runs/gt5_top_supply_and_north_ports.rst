@@ -181,7 +181,14 @@ Sign-off requires a buffer or pad at every port that switches
 accepted, and the port buffers went back into the flow (commit 3c216b3).
 The strip therefore needs a supply of its own. Straps or via stacks into it
 must keep off the M3 and M5 tracks of the north pins, which take about 84%
-of the M5 tracks over each partition. That was not tried.
+of the M5 tracks over each partition. That was not tried. Read from GT5's
+floorplan database: the top's M7 straps stop at y 227.84 um, just above the
+partitions, so nothing above M2 crosses the strip except in the channels,
+and 275 of the 4,174 north pins on M3 and M5 (135 and 140) lie within a
+pin's spacing of an M7 strap's column, so via stacks under every M7 strap
+would stand in their way. Stacks placed only where neither layer has a
+north pin, under M6 straps along the strip that join M7 straps carried to
+the die edge, would not.
 
 .. list-table::
    :header-rows: 1
