@@ -749,6 +749,18 @@ routing. Area is the standard-cell area in the placed database.
      - 
      - 
 
+   * - C1
+     - khiva_oc
+     - dc6b01f, views of G21 (separate folder)
+     - clock tree
+     - -16.1
+     - -25.3 (placement parasitics)
+     - +9.9 (FF)
+     - not run
+     - not run
+     - 41,707
+     - 51.9%
+
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
 build folder at 4 threads: both checks passed and every figure was the same.

@@ -240,6 +240,22 @@ and the buses that miss at SS are ``wr_*`` (-95.9 ps), ``xchg_ret_*``
 (-54.6 ps), ``wb_*`` (-26.4 ps) and ``hold_*`` (-10.3 ps). The load-return
 output hop has +128.9 ps (FL2 +89.4 ps).
 
+Check of the restored flow (C1)
+-------------------------------
+
+The flow of commit dc6b01f, with the port buffers back, ran from the top's
+floorplan to its clock tree in a separate folder at eight threads on G21's
+and the partition clock tree's views. The resize stage inserted 1,812 input
+and 3,684 output port buffers, detailed placement passed, and the clock
+tree stage's hold repair took 6,166 buffers within its 20% limit, ending at
+-16.1 ps of setup at SS and +9.9 ps of hold at FF.
+
+The placed static drop estimate (the method above) gives 1.16% on VDD and
+1.24% on VSS, 0.64% in the band under the partitions. It puts 0.48% in the
+strip, the same as on E5's placement, where S6 measured 40.9%, because its
+default activity leaves the port buffers nearly idle. It cannot judge the
+strip, so that must wait for a routed run with the workload's activity.
+
 Trials that were not adopted
 ----------------------------
 
