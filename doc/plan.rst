@@ -402,8 +402,8 @@ Power grid
 
 The partition grid has M1 rails and M5 and M6 straps. The top grid has rails,
 M5 and M6 straps outside the partitions, M7 straps over everything that join
-the partitions' M6, and an M8 and M9 mesh fed on 16 um strap segments at a
-50 um pitch, which stand in for the core grid's bumps. For the static drop,
+the partitions' M6, and an M8 and M9 mesh of 1.6 um straps at a 12.5 um
+pitch, which stands in for the core grid's bumps. For the static drop,
 each ``fakeregfile_128x64`` counts 1.5 mW and each ``fakeram_256x64`` 2 mW.
 The limit of 2.5% per rail is shared as 0.5% inside a partition and 2.0% at
 the top, because the two levels' drops add.
@@ -411,8 +411,15 @@ the top, because the two levels' drops add.
 The top's M5 straps end at least 2.5 um below the partitions' south edges
 and do not run in the strip above them, so that no partition pin faces a
 strap end. The rows in the band under the partitions that no strap reaches
-are removed. The strip's rails are fed only from the channels, which is not
-enough for its port buffers (see the design review, row W2).
+are removed. The strip above the partitions holds the north ports' buffers
+and has a supply of its own. Two M6 straps run along it, VDD on its lowest
+VDD rail and VSS three rows higher, and the M7 straps of each net are
+carried up to them. Short M5 straps with the channels' via stacks join them
+to every rail of the strip. These stand only in the gaps between the groups
+of 24 north pins on M3 and M5, which repeat every 5.4 um over each
+partition, and keep one free track beyond spacing from the nearest pin.
+Where a gap is wide enough it takes a VDD and a VSS strap, otherwise one of
+them.
 
 Clock and scan
 --------------
