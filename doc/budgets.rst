@@ -241,16 +241,17 @@ views leave the driving cell out.
 Flat slack
 ----------
 
-The flat run on S4 and S7 (FL3) times the final netlists and extracted
+The flat run on S8 and S9 (FL4) times the final netlists and extracted
 parasitics of both levels in one session a corner and mode, with propagated
-clocks and each partition's parasitics read into its instance. S4 is the
-partition's sign-off run on its repaired database of E3 (route D3), and S7
-the top's on its repaired database of E6 (route DT5), whose north ports over
-the partitions had no port buffers. The figures below are from the
-``func`` mode, and the design does not yet meet timing at SS. Slack on
-``wr_*``, ``xchg_out_data`` and ``uni_*`` is an estimate, because the
-register files and uniform memories at their ends have typical-only timing
-models.
+clocks and each partition's parasitics read into its instance. S8 is the
+partition's sign-off run on E7, in which the partition's repair stage was
+rerun on route D3. S9 is the top's sign-off run on its repaired database of
+E8 (route DT6). E8 has a port buffer on every port, and those of the north
+ports over the partitions sit in the 5 um strip between the partitions and
+the north edge. The figures below are from the ``func`` mode, and the design
+does not yet meet timing at SS. Slack on ``wr_*``, ``xchg_out_data`` and
+``uni_*`` is an estimate, because the register files and uniform memories at
+their ends have typical-only timing models.
 
 .. list-table::
    :header-rows: 1
@@ -263,85 +264,94 @@ models.
      - FF hold (ps)
    * - ``rd_*``
      - top to partition
-     - +157.0
-     - +265.4
-     - +509.5
-     - +103.4
+     - +158.6
+     - +241.5
+     - +503.6
+     - +91.8
    * - ``disp_*``
      - top to partition
-     - +24.5
-     - +151.5
-     - +401.4
-     - +63.5
+     - +39.2
+     - +157.6
+     - +419.7
+     - +69.8
    * - ``wr_*``
      - top to partition
-     - -95.9
-     - +197.6
-     - +289.4
-     - +82.6
+     - -137.0
+     - +195.6
+     - +244.8
+     - +107.8
    * - ``hold_*``
      - top to partition
-     - -10.3
-     - +210.9
-     - +334.8
-     - +90.2
+     - -21.5
+     - +204.6
+     - +326.3
+     - +113.7
    * - ``rst_n``
      - top to partition
-     - +235.4
-     - +241.2
-     - +557.5
-     - +89.3
+     - +284.4
+     - +213.8
+     - +586.0
+     - +76.6
    * - ``uni_*``
      - top to partition
-     - +27.2
-     - +221.3
-     - +352.8
-     - +106.5
+     - +16.6
+     - +199.3
+     - +325.3
+     - +99.2
    * - ``xchg_ret_*``
      - top to partition
-     - -54.6
-     - +179.1
-     - +273.8
-     - +64.4
+     - -44.3
+     - +161.4
+     - +265.5
+     - +56.7
    * - ``xchg_out_data``
      - partition to top
-     - +53.8
-     - +135.8
-     - +305.7
-     - +73.5
+     - +37.2
+     - +134.1
+     - +265.0
+     - +69.5
    * - ``opd_data``
      - partition to top port
-     - +242.0
-     - +81.0
-     - +450.6
-     - +35.2
+     - +211.1
+     - +95.3
+     - +433.3
+     - +47.4
    * - ``wb_*``
      - top port to partition
-     - -26.4
-     - +56.1
-     - +181.3
-     - +13.9
+     - -32.4
+     - +69.2
+     - +177.8
+     - +21.0
 
 The run reports no slack per group for ``scan_*``. Its worst boundary setup
-in the ``shift`` mode is +6,928.7 ps at SS, from ``u_part0`` to
-``scan_out[10]``, and +7,137.1 ps at FF, from ``u_part0`` to ``scan_out[6]``.
+in the ``shift`` mode is +6,928.6 ps at SS, from ``u_part2`` to
+``scan_out[26]``, and +7,124.3 ps at FF, from ``u_part0`` to ``scan_out[8]``.
 Its worst boundary hold in either mode is on the ``wb_data`` paths above, so
-the scan ports' hold slack is at least +56.1 ps at SS and +13.9 ps at FF.
+the scan ports' hold slack is at least +69.2 ps at SS and +21.0 ps at FF.
 
-The run ends with "FLAT FAIL: 3 failures", all of them setup at SS. Four
-port groups miss at SS and none at FF. The worst is ``wr_*`` at -95.9 ps,
-from ``u_wb_select/wr_select[1]``, east of the centre, to
-``u_part0/u_bank0/u_sram_hi/u_macro/wmask_in[33]`` at the far west. Inside
-the partition the mask select drives the 32 mask pins of a register file
-through a chain of about ten repeaters along the macro's pin edge. S4 alone
-already shows -61.1 ps at SS on this structure (``wr_select[6]`` to
-``u_bank3/u_sram_hi/u_macro/wmask_in[33]``). The other two failures lie
-within one level. The top misses by -50.4 ps from ``wb_valid[1]`` to
-``u_wb_select/arrived[1]``, and ``u_part1`` by -21.1 ps from
+The run ends with "FLAT FAIL: 5 failures". Three are setup failures at SS in
+the ``func`` mode, and the other two are the same hold failure at FF,
+reported once in each mode. Four port groups miss setup at SS and none
+misses at FF. The worst is ``wr_*`` at -137.0 ps, from
+``u_wb_select/wr_select[2]``, east of the centre, to
+``u_part0/u_bank1/u_sram_hi/u_macro/wmask_in[32]`` in the partition farthest
+west. S9 alone shows -38.1 ps at SS from the same register to the partition
+pin ``u_part0/wr_select[2]``. Inside the partition the mask select drives the
+mask pins of a register file through hold buffers and a chain of slew repair
+buffers along the macro's pin edge. S8 alone shows -58.7 ps at SS on this
+structure, with 111 failing endpoints. Its worst path runs from
+``wr_select[6]`` to ``u_bank3/u_sram_hi/u_macro/wmask_in[33]`` through three
+hold buffers and nine ``BUFx6f`` repair buffers. The other two setup failures
+lie within one level. The top misses by -20.7 ps from
+``u_bank_sched/g_entry[0].stored[12]`` to
+``u_bank_sched/shuffle_eligible[9]``, and ``u_part1`` by -26.4 ps from
 ``u_bank1/read_exchange`` to ``u_collector/gen_operand[27].data[73]``.
 
-Every hold check passes. The worst hold slack at FF in the ``func`` mode is
-+9.6 ps in a partition, +3.9 ps at the top and +13.9 ps across the boundary.
-The run reports 161 pins over their slew limit at SS and 28 at FF, which it
+The hold failure is in the top, on the scan path from ``opd_warp[0]`` to the
+scan input of ``opd_warp[4]``, with -4.2 ps at FF in the ``func`` and
+``shift`` modes. S9 also reports -4.2 ps of hold slack at FF on a scan path
+in the top. Every other hold check passes. The worst hold slack at FF in the
+``func`` mode is +7.7 ps in a partition and +21.0 ps across the boundary.
+The run reports 186 pins over their slew limit at SS and 103 at FF, which it
 does not judge, and its ``check_setup`` report has no line in any corner and
 mode.

@@ -218,51 +218,53 @@ during its own reset.
      - FF setup (ps)
      - FF hold (ps)
    * - ``ldret_in_*`` to station 1
-     - +87.3
-     - +56.4
-     - +298.5
-     - +35.3
+     - +115.0
+     - +51.7
+     - +263.8
+     - +33.9
    * - station 1 to station 2
-     - +31.6
-     - +58.8
-     - +419.7
-     - +21.7
+     - +131.8
+     - +51.5
+     - +460.7
+     - +23.4
    * - station 2 to ``ldret_out_*``
-     - +128.9
-     - +109.3
-     - +221.6
-     - +46.3
+     - +111.7
+     - +128.1
+     - +231.9
+     - +53.6
 
-The slacks are from the flat run on S4 and S7 (FL3), against the 400 ps
-budgets above, on a top whose north ports had no port buffers. Most of the
-output hop's wire runs up the channels between the partitions and along the
-north edge rather than over the partitions on M7 (see the bus plan).
+The slacks are from the flat run on S8 and S9 (FL4), against the 400 ps
+budgets above. Most of the output hop's wire runs up the channels between
+the partitions and along the north edge rather than over the partitions on
+M7 (see the bus plan), and 97 of the port buffers on ``ldret_out_*`` see
+more than the 0.32 ns slew limit at their inputs at SS (S9).
 
 Power
 -----
 
 The block's VDD and VSS pins are its M9 straps, 1.6 um wide, which run the
-full height of the die with one strap of each net every 25 um. The core's
+full height of the die with one strap of each net every 12.5 um. The core's
 grid connects to them. Below them, M8 straps of the same width and pitch
 cross the block, M7 straps (0.544 um at a 10.8 um pitch) cover the whole
 block and join the partitions' M6 supply pins, and M5 and M6 straps at a
-5.4 um pitch feed the M1 and M2 rails outside the partitions.
+5.4 um pitch feed the M1 and M2 rails outside the partitions. The strip
+between the partitions and the north edge, where the north ports' buffers
+stand, has two M6 straps of its own, joined to its rails by short M5 straps
+between the groups of north pins.
 
-Sign-off run S7 estimates 326.3 mW at TT (0.7 V) on the bench's workload of
-2,025 ns, counting each partition at the 75.7 mW of its own run S4. Of the
+Sign-off run S9 estimates 328.0 mW at TT (0.7 V) on the bench's workload of
+2,025 ns, counting each partition at the 75.7 mW of its own run S8. Of the
 partition's figure, 56.5 mW is in the eight register files as their
 typical-only Liberty gives it, 3.9 mW in the clock network and 1.2 mW is
-leakage. The figures are estimates, because the register file and uniform
-SRAM models are typical-only.
+leakage (S8). The figures are estimates, because the register file and uniform SRAM models
+are typical-only.
 
 The partition's static drop is 0.854% on VSS and 0.817% on VDD against its
-0.5% share, worst at a register file (S4). The top's is 11.0% on VSS and
-10.5% on VDD against its 2.0% share (S7), worst in the strip between the
-partitions and the north edge. The top's M5 straps stay out of that strip,
-so its rails are fed only from the channels between the partitions, and it
-holds the port buffers of the north ports. In S7 the partitions' supply
-points themselves stand 2.92% below the supply. Both must be corrected
-before the block is used.
+0.5% share, worst at a register file (S8). The top's is 2.08% on VSS and
+2.09% on VDD against its 2.0% share (S9), worst at the supply points of the
+two eastern partitions. The strip above the partitions reads 0.47% on VSS
+and 0.68% on VDD. The summed drop of 2.94% exceeds the 2.5% limit, so the
+grid must be strengthened before the block is used.
 
 Scan
 ----
@@ -330,14 +332,13 @@ Hand-off views
 Status and limits
 -----------------
 
-The design is not signed off. The partition's sign-off run S4 and the top's
-S7 leave setup, slew and the static drop open at both levels, and port
-skew, port buffers and three router markers at the top. The top of S7 (E6)
-has no port buffers on the north ports over the partitions, and the flow
-has them again since. The flat run on S4 and S7 meets hold at SS and FF and
-setup at FF, and misses setup at SS by 95.9 ps across the partition
-boundary (the write commands to ``u_part0``), 50.4 ps inside the top and
-21.1 ps inside a partition. The misses still pending are listed, each with its figure and
+The design is not signed off. The partition's sign-off run S8 and the top's
+S9 leave setup, slew and the static drop open at both levels, and port
+skew, clock slew at one pin, a hold miss of 4.2 ps on a scan path and two
+router markers at the top. The flat run on S8 and S9 (FL4) meets setup at
+FF, misses hold at FF by 4.2 ps on that scan path, and misses setup at SS
+by 137.0 ps across the partition boundary (the write commands to
+``u_part0``), 20.7 ps inside the top and 26.4 ps inside a partition. The misses still pending are listed, each with its figure and
 cause, under Status in the Khiva-OC README.
 
 The following were not checked:
@@ -345,7 +346,7 @@ The following were not checked:
 - the block's static drop with the partitions' current (see Power)
 - the static drop with the core's own feed points on the M9 straps
 - the SRAMs' internals, which have neither layout nor a slow or fast timing view
-- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S7) and 36 of the partition's 168 (S4)
+- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S9) and 36 of the partition's 168 (S8)
 - antennas, for which the kit has no rules
 - timing through the clock gates in the ``shift`` mode, because with ``scan_en`` high OpenSTA passes no rising edge through the kit's clock-gate view, so a plain session reports the gated registers as unconstrained
 - test patterns and fault coverage, since no patterns were generated

@@ -760,6 +760,83 @@ routing. Area is the standard-cell area in the placed database.
      - not run
      - 41,707
      - 51.9%
+   * - E7
+     - khiva_part
+     - 9642757 on D3 (the repair stage of be46678 again)
+     - repair, routed again, finish
+     - -37.7 (extracted)
+     - -871.4
+     - -1.5 (FF)
+     - not reported
+     - 0 markers
+     - 54,895
+     - 62.1%
+   * - S8
+     - khiva_part
+     - 9642757 on E7
+     - signoff
+     - -58.7
+     - -1,673
+     - +7.2
+     - 
+     - drc and lvs pass
+     - 54,895
+     - 
+   * - GT6
+     - khiva_oc
+     - b798884, views of G21
+     - global route
+     - -43.8
+     - -380.4 (placement parasitics)
+     - -46.8 (FF)
+     - 0
+     - not run
+     - 41,707
+     - 51.9%
+   * - DT6
+     - khiva_oc
+     - b798884, views of G21
+     - detailed route
+     - -470.6 (extracted, before repair)
+     - -13,298.4
+     - -13.6 (FF)
+     - 0 (GT6)
+     - 0 router markers
+     - 41,707
+     - 51.9%
+   * - E8
+     - khiva_oc
+     - b798884 on DT6, views of E7
+     - repair, routed again, finish
+     - -38.1 (extracted)
+     - -144.2
+     - -4.2 (FF)
+     - not reported
+     - 2 router markers
+     - 43,449
+     - 52.0%
+   * - S9
+     - khiva_oc
+     - b798884 on E8
+     - signoff
+     - -38.1
+     - -125
+     - -4.2 (FF)
+     - 
+     - drc and lvs pass, 2 router markers
+     - 43,449
+     - 
+   * - FL4
+     - both
+     - b798884, S8 and S9
+     - flat timing, extracted
+     - -137.0 (SS, boundary)
+     - not reported
+     - -4.2 (FF)
+     - 
+     - 
+     - 
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -791,5 +868,6 @@ The records below give the reports' own lines, the cause and the fix.
    d3_partition_route_and_repair
    dt4_route_repair_and_signoff
    gt5_top_supply_and_north_ports
+   gt6_top_strip_supply
 
-Pictures of both levels after detailed placement (GT5 and G21) and of their final databases (E6 and E3) are in ``images/``, made by ``make pictures``.
+Pictures of both levels after detailed placement (GT6 and G21) and of their final databases (E8 and E7) are in ``images/``, made by ``make pictures``.

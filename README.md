@@ -13,50 +13,50 @@ hardened partition, `khiva_part`, each serving four lanes.
 ![khiva_part after detailed routing and repair (run E2c): the register file macro row along the south edge with its bank channels, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
 The design is **not signed off**. Both levels are routed and repaired: the
-partition with no router marker (E3), the top with three (E6). In the flat
-run across both levels with extracted parasitics, on the sign-off runs S4
-and S7 (FL3), every hold check passes at SS and FF and every setup check
-passes at FF; at SS setup misses by 95.9 ps on the write commands to the far
-west partition, by 50.4 ps inside the top and by 21.1 ps inside a
-partition. The partition's own sign-off run (S4) passes every check except
-setup (-61.1 ps at SS), slew (2 pins) and its 0.5% share of the static IR
-drop (0.854%). The top's run (S7) ends `SIGNOFF OPEN`: it misses setup by
-52.7 ps at SS, the slew limit on 129 pins, port skew at SS (55.9 ps against
-50 ps), three router markers and its 2.0% IR share (11.0%, down from 40.9%
-in S6). E6 was routed without port buffers on the north ports over the
-partitions, which sign-off rejects (`port_buffers`), so the flow has them
-again, and the strip above the partitions still needs a supply of its own.
-Every miss stands in `signoff/pending` with its figure and cause.
+partition with no router marker (E7), the top with two (E8). In the flat
+run across both levels with extracted parasitics, on the sign-off runs S8
+and S9 (FL4), every setup check passes at FF; at SS setup misses by
+137.0 ps on the write commands to the far west partition, by 20.7 ps inside
+the top and by 26.4 ps inside a partition, and hold at FF misses by 4.2 ps
+on one scan path in the top. The partition's own sign-off run (S8) passes
+every check except setup (-58.7 ps at SS), slew (4 pins) and its 0.5% share
+of the static IR drop (0.854%). The top's run (S9) ends `SIGNOFF OPEN`: it
+misses setup by 38.1 ps at SS and hold by 4.2 ps at FF, the slew limit on
+143 pins, port skew (63.9 ps at SS against 50 ps), clock slew at one pin,
+two router markers and its 2.0% IR share by a little (2.08% on VSS, 2.09%
+on VDD, down from 11.0% in S7, now that the strip above the partitions has
+a supply of its own). Every miss stands in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -95.9 ps across the boundary (write commands to `u_part0`), -50.4 ps in the top, -21.1 ps in a partition; setup at FF met; hold met at SS (+23.4 ps) and FF (+3.9 ps) | FL3, `make flat-timing` on S4 and S7 |
-| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -61.1 ps (SS, 102 endpoints), hold +5.5 ps (FF) | S4, 5776aa6 on E3 |
-| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -43.5 ps, -1.0 ps | E3, 5776aa6 |
+| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -137.0 ps across the boundary (write commands to `u_part0`), -20.7 ps in the top, -26.4 ps in a partition; setup at FF met; hold at FF -4.2 ps on one scan path in the top | FL4, `make flat-timing` on S8 and S9 |
+| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -58.7 ps (SS, 111 endpoints), hold +7.2 ps (FF) | S8, 9642757 on E7 |
+| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -37.7 ps, -1.5 ps | E7, 9642757 |
 | Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -55.2 ps, -3.1 ps; overflow 23 | G21, 127801b |
-| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -52.7 ps (SS, 10 endpoints); hold met | S7, a9fbff6 on E6 with E3's views |
-| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -65.3 ps, +3.9 ps | E6, 0a90941 |
-| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -170.7 ps, -65.8 ps; overflow 0 | GT5, 0a90941 with G21's views |
-| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition 28.0 ps, 28.7 ps (S4); top port skew 55.9 ps at SS on 137 of 1,220 registers, clock slew passes (S7) | S4, S7 |
-| Slew and capacitance | 0.32 ns, Liberty limits | partition 2 pins over the slew limit, worst 0.370 ns (S4); top 129 pins, worst 0.505 ns at the exchange's return registers (S7) | S4, S7 |
-| A buffer or pad at every port | every port that switches | partition passes (S4); top fails on 3,021 north ports that E6 left without port buffers, which the flow has again (S7) | S4, S7 |
-| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S4); top 3 markers, drc and lvs pass (E6, S7) | S4, S7 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.854% VSS, 0.817% VDD (S4); top 11.0% VSS, 10.5% VDD, worst in the strip above the partitions (S7; S6 40.9%); summed 11.9% VSS | S4, S7, `make targets` |
-| Partition power, workload | estimate | 75.7 mW at TT | S4 |
-| Block power, workload | estimate | 326.3 mW at TT, each partition counted at its own 75.7 mW (S4) | S7 |
-| Partition register clock insertion | as low as the tree allows | 138.0 ps (register file read clocks) to 403.4 ps at SS; mean register arrival 349.7 ps (S4); 295.9 ps of latency in the views | E3, S4 |
-| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S4 and S7 |
-| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S4 and S7 |
-| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S4 |
-| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S4 |
-| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S4 |
-| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S4 |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -38.1 ps (SS, 7 endpoints); hold -4.2 ps (FF, 4 endpoints on scan paths) | S9, b798884 on E8 with E7's views |
+| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -38.1 ps, -4.2 ps | E8, b798884 |
+| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -43.8 ps, -46.8 ps; overflow 0 | GT6, b798884 with G21's views |
+| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (S8); top port skew 63.9 ps at SS on 156 of 1,220 registers, 53.6 ps at TT, 53.0 ps at FF, clock slew 61.5 ps at one pin (S9) | S8, S9 |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition 4 pins over the slew limit, worst 0.392 ns (S8); top 143 pins, worst 0.596 ns at the load-return output port buffers (S9) | S8, S9 |
+| A buffer or pad at every port | every port that switches | passes at both levels | S8, S9 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S8); top 2 markers, drc and lvs pass (E8, S9) | S8, S9 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.854% VSS, 0.817% VDD (S8); top 2.08% VSS, 2.09% VDD, worst at the eastern partitions' supply points (S9; S7 11.0%); summed 2.94% | S8, S9, `make targets` |
+| Partition power, workload | estimate | 75.7 mW at TT | S8 |
+| Block power, workload | estimate | 328.0 mW at TT, each partition counted at its own 75.7 mW (S8) | S9 |
+| Partition register clock insertion | as low as the tree allows | 137.4 ps (register file read clocks) to 403.1 ps at SS; mean register arrival 344.7 ps (S8); 292.1 ps of latency in the views | E7, S8 |
+| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S8 and S9 |
+| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S8 and S9 |
+| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S8 |
+| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S8 |
+| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S8 |
+| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S8 |
 | Partition utilization at floorplan | 48% | 47.9% cells and macros as synthesized (135 x 117.72 um); 46.5% once the synthesis buffers are removed, which `make targets` fails against 48% +- 0.5 point | G21, `make targets` |
-| Partition outline | at most 16,000 um2 | 15,892 um2 | S4 (goals) |
-| SLVT share of cells | at most 28% | 10.3% partition, 5.6% top, 9.7% of both levels | `make targets` on E3 and E6 |
-| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S4 |
+| Partition outline | at most 16,000 um2 | 15,892 um2 | S8 (goals) |
+| SLVT share of cells | at most 28% | 10.3% partition, 4.9% top, 9.5% of both levels | `make targets` on E7 and E8 |
+| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S8 |
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
 
@@ -71,41 +71,51 @@ their typical-only models and are estimates.
 Closed: the specification, plan and design review; the reference model, the
 RTL of both levels and the bench (all twelve runs pass at both levels);
 sizing at five collector entries; constraints by level and mode; the flow of
-both levels to GDS with a repair stage on each routed database; hold in the
-flat run and in both levels' sign-off runs; at the partition, every sign-off
-check except slack, electrical and ir (S4); at the top, every check except
-slack, clocks, electrical, ir, routing and levels (S7, `SIGNOFF OPEN`); the
-scan shift and four-state simulations of both final databases (8 and 38
-chains, no unknown control output, E3 and E6); the hand-off views
-(`make handoff`, from E3 and E6); the bus plan and pin table generated from
-the final databases and FL3; CI.
+both levels to GDS with a repair stage on each routed database; a buffer at
+every port; hold in the partition's sign-off run; at the partition, every
+sign-off check except slack, electrical and ir (S8); at the top, every check
+except slack, clocks, electrical, ir, routing and levels (S9,
+`SIGNOFF OPEN`); the scan shift and four-state simulations of both final
+databases (8 and 38 chains, no unknown control output, E7 and E8); the bus
+plan and pin table generated from the final databases and FL4; CI.
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
-- The top's static drop (11.0% in S7, 40.9% in S6). The band under the
-  partitions has no rows now (0.65% there in S7). The strip above the
-  partitions is fed only from the channels (design review row W2) and holds
-  the port buffers that sign-off requires at every port, so it needs a
-  supply of its own that keeps off the north pins' M3 and M5 tracks; not
-  tried. The partitions' own supply points reach 2.92% in the top's
-  analysis, so the feed over the row is short too.
-- Setup on the write commands (flat -95.9 ps, partition -61.1 ps): the write
-  mask select runs from the centre to the far partition and then through a
-  chain of about ten repeaters along the register file's mask pins, with
-  three hold buffers on the same path. A gain-based mask fan-out (trial X1)
-  did not show at global route.
-- The top's setup (-52.7 ps on `wb_valid[1]`) and slew (129 pins, worst at
-  the exchange's return registers, whose select fans out through a chain of
-  slew repair buffers and whose last gates drive long wires). The load
-  return still climbs the channels instead of crossing the partitions on
-  M7 (57 of 512 nets cross in DT5), although the global router has room on
-  M7; its cause was not found.
-- The partition's static drop (0.854% against 0.5%, worst on a register
-  file crossed by one M5 strap pair), port skew at the top (55.9 ps at SS),
-  the top's three router markers at the uniform memories' pin edges (the
-  keep-out that caused two of them now stops at M3, not yet routed).
+- The top's static drop, 2.08% on VSS and 2.09% on VDD against 2.0% (S9),
+  and the summed drop of both levels, 2.94% against 2.5%. The strip above
+  the partitions has its own supply now (0.47% and 0.68% there, 11.0% in
+  S7), and the worst points are the supply points of the two eastern
+  partitions, fed from the M8 and M9 mesh (now at a 12.5 um pitch) over the
+  M7 straps. The partition's own drop is 0.854% against 0.5%, worst on a
+  register file crossed by one M5 strap pair.
+- Setup on the write commands (flat -137.0 ps, partition -58.7 ps, top
+  -38.1 ps): the write mask select runs from the centre to the far
+  partition and then through a chain of about ten repeaters along the
+  register file's mask pins, with three hold buffers on the same path. A
+  gain-based mask fan-out (trial X1) did not show at global route.
+- Slew at the top (143 pins): 97 at the load-return output port buffers,
+  because the load return still climbs the channels and runs along the
+  strip instead of crossing the partitions on M7, although the global
+  router has room on M7, and 38 at the exchange's return registers, whose
+  select fans out through a chain of slew repair buffers and whose last
+  gates drive long wires.
+- Port skew at the top (63.9 ps at SS, 53 ps at TT and FF), clock slew at
+  one load-return register (61.5 ps at TT), hold at FF on one scan path
+  (-4.2 ps, in S9 and FL4), and the top's two router markers at a uniform
+  memory's pin edge.
 - Release 1.0: no `make signoff` from a clean checkout has been run, and
   nothing is signed off.
+
+Changes since S7 (records E7 to S9 in `runs/gt6_top_strip_supply.rst`):
+
+- The strip above the partitions has two M6 straps and 156 short M5 straps
+  in the gaps between the north pin groups, and the M8 and M9 mesh has half
+  its pitch. The top's static drop fell from 11.0% to 2.08% (S7, S9).
+- With the port buffers back and the new grid, the top routed with no
+  marker in 29 min (DT6), its repair left two, and `port_buffers` passes
+  (S9).
+- The partition's repair stage ran again with the current script (E7): its
+  sign-off figures moved by a few picoseconds (S8).
 
 Changes since S6 (records GT5 to FL3 in
 `runs/gt5_top_supply_and_north_ports.rst`):
