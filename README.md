@@ -76,8 +76,9 @@ every port; hold in the partition's sign-off run; at the partition, every
 sign-off check except slack, electrical and ir (S8); at the top, every check
 except slack, clocks, electrical, ir, routing and levels (S9,
 `SIGNOFF OPEN`); the scan shift and four-state simulations of both final
-databases (8 and 38 chains, no unknown control output, E7 and E8); the bus
-plan and pin table generated from the final databases and FL4; CI.
+databases (8 and 38 chains, no unknown control output, E7 and E8); the
+hand-off views (`make handoff`, from E7 and E8); the bus plan and pin table
+generated from the final databases and FL4; CI.
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
