@@ -159,12 +159,50 @@ The worst drop by region, read from S9's voltage files (mV, VSS and VDD):
      - 14.6, 14.6
 
 The strip is fixed. What is left is the feed of the partitions, which
-draw 303 of the block's 328 mW, from the M9 straps over M8 and the M7
-straps (10.8 um pitch) to their M6 pins. Halving the M8 and M9 pitch took
-it from 20.4 to 14.6 mV. The two eastern partitions read almost twice the
-drop of the western two, although the count of V6, V7 and V8 arrays over
-each partition is within 10% of the others; the cause was not found. A
-denser M7 or M8 over the row is the next step, not tried.
+draw 303 of the block's 328 mW. Halving the M8 and M9 pitch took their
+supply points from 20.4 to 14.6 mV. The two eastern partitions read almost
+twice the drop of the western two, although the count of V6, V7 and V8
+arrays over each partition is within 10% of the others. Sign-off's voltage
+file holds each partition as one point on its centre line (x 75.6, 218.6,
+361.6 and 504.6 um, y 182.19 um), and the largest
+currents in the VSS current file run on the partitions' M6 pins from that
+line to the nearest top M7 strap (2.5 mA on the M6 segment from 75.7 to
+76.6 um in ``u_part0``). The drop follows the distance from the centre line
+to that strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - VSS strap distance (um)
+     - VSS drop (mV)
+     - VDD strap distance (um)
+     - VDD drop (mV)
+   * - ``u_part0``
+     - 1.0
+     - 8.05
+     - 2.0
+     - 8.52
+   * - ``u_part1``
+     - 1.6
+     - 8.03
+     - 0.6
+     - 7.76
+   * - ``u_part2``
+     - 4.2
+     - 14.46
+     - 3.2
+     - 13.37
+   * - ``u_part3``
+     - 4.0
+     - 14.57
+     - 5.1
+     - 14.62
+
+The M7 straps' 10.8 um pitch is not a divisor of the partitions' 143 um
+pitch, so each partition sees another phase. An M7 strap of each net on
+every partition's centre line, or M7 straps at half the pitch over the row,
+is the next step; neither was tried.
 
 The other open checks:
 
