@@ -25,10 +25,33 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-$top_layer 0.1
 pin_access
+
+# the partitions shown to the router as core cells
+# The installed global router leaves every layer over an instance of class
+# BLOCK unused, whatever its obstructions, so the load-return outputs went up
+# the channels instead of crossing the partitions on M7 (GT7). The class goes
+# back to BLOCK before anything else reads it. In the partition the same
+# change cleared the overflow but cost 31.9 ps of setup at global route (X5),
+# so the register files stay as they are there.
+set shown_as_core {}
+if {$design eq "khiva_oc"} {
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "BLOCK"} {
+        $master setType CORE
+        lappend shown_as_core $master
+      }
+    }
+  }
+}
+
 utl::teeStringBegin
 global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $out_dir/reports/8_grt.congestion.rpt
 set route_log [utl::teeStringEnd]
+foreach master $shown_as_core {
+  $master setType BLOCK
+}
 
 # overflow per layer, from the router's final congestion table
 set handle [open $out_dir/reports/8_grt.overflow.txt w]
