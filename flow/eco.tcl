@@ -215,9 +215,25 @@ pin_access
 # 667 ps slew at output17750/A). On the repaired top the global route
 # estimate went from -150.4 to -7.5 ps setup at SS and from -44.9 to +3.2 ps
 # hold at FF; on the partition it changed little (-54.5 and -55.5 ps).
+# the top's macros as core cells while the global router runs, as in the
+# global route stage, so that the load-return outputs keep their M7 crossing
+set shown_as_core {}
+if {$design eq "khiva_oc"} {
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "BLOCK"} {
+        $master setType CORE
+        lappend shown_as_core $master
+      }
+    }
+  }
+}
 global_route -congestion_iterations 20 -allow_congestion \
   -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $out_dir/reports/9_eco.congestion.rpt
+foreach master $shown_as_core {
+  $master setType BLOCK
+}
 
 detailed_route -droute_end_iter 16 -verbose 1 \
   -output_drc $out_dir/reports/9_eco.drc.rpt
