@@ -154,9 +154,14 @@ puts $handle "write mask: $mask_removed chain buffers removed, $mask_buffers buf
 # partition views set no transition limit on their inputs, so a wire length
 # limit is what puts repeaters on the top's broadcast nets to the four
 # partitions (hold_load[0] ran 645 um with a 2 ns slew at its far end).
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 200 -max_utilization 70
+# The top's reroute moves more: in E10 it doubled the wire on some exchange
+# nets (u_exchange/_5624_ from 14.5 to 31.0 fF, 232 to 495 ps) and took
+# 21.8 ps of hold from a path at FF, so the top repairs with wider margins.
+set wire_margin [expr {$design eq "khiva_oc" ? 40 : 20}]
+set hold_margin [expr {$design eq "khiva_oc" ? 30 : 15}]
+repair_design -slew_margin $wire_margin -cap_margin $wire_margin -max_wire_length 200 -max_utilization 70
 repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
 
 # only new and resized cells move in legalisation
 set locked {}
