@@ -14,14 +14,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # register file macros
-# Their M4 rails met the grid only where a 5.4 um strap crossed, one pair on
-# some macros, and the worst static drop of the partition sat on them (S11).
-# Straps every 1.8 um over each macro take tracks that the router leaves
-# unused there anyway.
+# their M4 rails join the M5 straps that cross them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
