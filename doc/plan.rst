@@ -402,15 +402,7 @@ to M7 and crosses the partitions on M7 only.
 Power grid
 ----------
 
-The partition grid has M1 and M2 rails and M5 and M6 straps at a 5.4 um
-pitch. A register file's supply pins are M4 rails across the whole macro,
-which join the grid only where an M5 strap crosses them, so each macro gets
-M5 straps of its own every 1.8 um. Without them some macros met the grid
-through one strap pair, and the partition's worst static drop lay on them.
-These straps are added at the start of global routing, because as part of
-the floorplan's grid they changed the placement, and that placement did not
-route.
-The top grid has rails,
+The partition grid has M1 rails and M5 and M6 straps. The top grid has rails,
 M5 and M6 straps outside the partitions, M7 straps over everything that join
 the partitions' M6, and an M8 and M9 mesh of 1.6 um straps at a 12.5 um
 pitch, which stands in for the core grid's bumps. For the static drop,

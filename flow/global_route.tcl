@@ -24,23 +24,6 @@ foreach net [[ord::get_db_block] getNets] {
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-$top_layer 0.1
-# register file straps
-# A register file's M4 supply rails met the grid only where a 5.4 um strap
-# crossed, one pair on some macros, and the partition's worst static drop
-# sat on them (S11). Each macro gets M5 straps every 1.8 um. They are added
-# here, after placement: in the floorplan's grid they changed the placer's
-# congestion estimate, and the placement that came out ended global routing
-# with 197 overflow (P6).
-if {$design eq "khiva_part"} {
-  set_voltage_domain -name CORE -power VDD -ground VSS
-  define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-    -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
-  add_pdn_connect -grid sram -layers {M4 M5}
-  add_pdn_connect -grid sram -layers {M5 M6}
-  pdngen
-}
-
 pin_access
 
 # the partitions shown to the router as core cells
