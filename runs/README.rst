@@ -958,6 +958,160 @@ routing. Area is the standard-cell area in the placed database.
      - not run
      - 
      - 
+   * - X6
+     - khiva_part
+     - 3dbc578 on E9, grid rebuilt in a scratch session
+     - static drop estimate (trial)
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+     - 
+     - 
+   * - P6
+     - khiva_part
+     - 4755325, straps in the floorplan's grid
+     - global route (failed, FLW-0045)
+     - -65.2
+     - not reported
+     - -11.8 (FF)
+     - 197
+     - not run
+     - 52,057
+     - 60.7%
+   * - GT8
+     - khiva_oc
+     - 4755325 on P6's views, placed again (T9), separate build folder
+     - global route (not carried on)
+     - -106.2
+     - not reported
+     - -48.5 (FF)
+     - 0
+     - not run
+     - 
+     - 
+   * - G23
+     - khiva_part
+     - fa704ac on G21's clock tree database, straps at global route
+     - global route (failed, FLW-0045)
+     - -73.3
+     - not reported
+     - +1.9 (FF)
+     - 788
+     - not run
+     - 52,407
+     - 60.9%
+   * - GT9
+     - khiva_oc
+     - 015b0c1 on GT7's clock tree database
+     - global route, same database as X4
+     - -283.0
+     - not reported
+     - -41.0 (FF)
+     - 0
+     - not run
+     - 41,137
+     - 51.9%
+   * - DT9
+     - khiva_oc
+     - 015b0c1, X4's detailed route taken into the build
+     - detailed route
+     - not reported
+     - not reported
+     - not reported
+     - 
+     - 0 markers
+     - 41,137
+     - 51.9%
+   * - G25
+     - khiva_part
+     - f27019a on G21's clock tree database, straps above the lowest 8 um, scratch folder
+     - global route (trial)
+     - -52.6
+     - not reported
+     - 0.0
+     - 6
+     - not run
+     - 
+     - 
+   * - G24
+     - khiva_part
+     - f27019a on G21's clock tree database
+     - global route, same database as G21
+     - -55.2
+     - not reported
+     - -3.1 (FF)
+     - 23
+     - not run
+     - 52,407
+     - 60.9%
+   * - X7
+     - khiva_oc
+     - 6f163d1 on DT9, views of E9, scratch folder
+     - repair, routed again, finish
+     - -78.3 (extracted)
+     - -79.1
+     - -12.3 (FF)
+     - not reported
+     - 2 router markers
+     - 
+     - 
+   * - E12
+     - khiva_oc
+     - 6f163d1 on DT9, X7 taken into the build
+     - repair, routed again, finish
+     - -78.3 (extracted)
+     - -79.1
+     - -12.3 (FF)
+     - not reported
+     - 2 router markers
+     - 48,600
+     - 52.3%
+   * - E11
+     - khiva_part
+     - f27019a on D3 (G24)
+     - repair, routed again; finish, views and GDS found up to date
+     - -13.0 (extracted)
+     - not reported
+     - +0.7 (FF)
+     - not reported
+     - 0 markers
+     - 52,401
+     - 62.0%
+   * - S13
+     - khiva_part
+     - f27019a on E11
+     - signoff
+     - -32.8
+     - -605
+     - +4.9
+     - 
+     - drc and lvs pass
+     - 52,401
+     - 
+   * - S14
+     - khiva_oc
+     - 6f163d1 on E12, views of E9 (reproduced by E11)
+     - signoff
+     - -66.7
+     - -68
+     - -12.3 (FF)
+     - 
+     - drc and lvs pass, 2 router markers
+     - 38,329
+     - 
+   * - FL6
+     - both
+     - S13 and S14
+     - flat timing, extracted
+     - -57.5 (SS, boundary); -72.6 (SS, top)
+     - not reported
+     - -12.3 (FF)
+     - 
+     - 
+     - 
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -991,5 +1145,6 @@ The records below give the reports' own lines, the cause and the fix.
    gt5_top_supply_and_north_ports
    gt6_top_strip_supply
    e9_mask_trees_and_centre_straps
+   x6_register_file_straps_and_top_crossing
 
-Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E10 and E9) are in ``images/``, made by ``make pictures``.
+Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E12 and E9, which E11 reproduced) are in ``images/``, made by ``make pictures``.
