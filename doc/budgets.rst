@@ -241,12 +241,13 @@ views leave the driving cell out.
 Flat slack
 ----------
 
-The flat run on S11 and S12 (FL5) times the final netlists and extracted
+The flat run on S13 and S14 (FL6) times the final netlists and extracted
 parasitics of both levels in one session a corner and mode, with propagated
-clocks and each partition's parasitics read into its instance. S11 is the
-partition's sign-off run on E9, whose repair stage gives every eight write
-mask pins a buffer of their own. S12 is the top's sign-off run on its
-repaired database of E10 (route DT7). E10 has a port buffer on every port.
+clocks and each partition's parasitics read into its instance. S13 is the
+partition's sign-off run on E11, the same database as E9, whose repair
+stage gives every eight write mask pins a buffer of their own. S14 is the
+top's sign-off run on its repaired database of E12 (route DT9), whose global
+routes cross the partitions on M7. E12 has a port buffer on every port.
 Those of the ``opd_`` and ``wb_`` ports over the partitions sit in the 5 um
 strip between the partitions and the north edge, and those of the
 ``ldret_out_`` ports just south of the partitions. The figures below are
@@ -266,90 +267,92 @@ timing models.
      - FF hold (ps)
    * - ``rd_*``
      - top to partition
-     - +187.9
-     - +246.5
-     - +514.4
-     - +90.7
+     - +170.6
+     - +245.3
+     - +523.0
+     - +86.2
    * - ``disp_*``
      - top to partition
-     - +9.8
-     - +157.4
-     - +398.5
-     - +66.1
+     - +43.6
+     - +152.1
+     - +411.5
+     - +64.2
    * - ``wr_*``
      - top to partition
-     - -105.9
-     - +199.2
-     - +320.8
-     - +107.0
+     - -57.5
+     - +191.0
+     - +355.7
+     - +100.6
    * - ``hold_*``
      - top to partition
-     - -29.3
-     - +201.4
-     - +302.4
-     - +108.9
+     - -40.6
+     - +189.3
+     - +302.3
+     - +101.2
    * - ``rst_n``
      - top to partition
-     - +220.9
-     - +223.8
-     - +529.6
-     - +84.3
+     - +266.2
+     - +215.6
+     - +572.2
+     - +78.0
    * - ``uni_*``
      - top to partition
-     - +46.9
-     - +216.1
-     - +256.6
-     - +113.9
+     - +18.7
+     - +220.5
+     - +262.4
+     - +114.0
    * - ``xchg_ret_*``
      - top to partition
-     - -40.8
-     - +163.9
-     - +259.3
-     - +54.3
+     - -20.3
+     - +148.4
+     - +288.4
+     - +51.3
    * - ``xchg_out_data``
      - partition to top
-     - +45.1
-     - +141.1
-     - +276.5
-     - +76.4
+     - +37.6
+     - +147.0
+     - +265.0
+     - +79.7
    * - ``opd_data``
      - partition to top port
-     - +211.4
-     - +97.5
-     - +416.2
-     - +45.8
+     - +213.7
+     - +99.6
+     - +417.7
+     - +47.4
    * - ``wb_*``
      - top port to partition
-     - -36.1
-     - +69.9
-     - +177.7
-     - +21.9
+     - -21.7
+     - +66.1
+     - +184.7
+     - +18.9
 
 The run reports no slack per group for ``scan_*``. Its worst boundary setup
-in the ``shift`` mode is +6,931.6 ps at SS and +7,119.6 ps at FF, from
-``u_part0`` to ``scan_out[8]``. Its worst boundary hold in either mode is on
-the ``wb_data`` paths above, so the scan ports' hold slack is at least
-+69.9 ps at SS and +21.9 ps at FF.
+in the ``shift`` mode is +6,938.5 ps at SS and +7,154.9 ps at FF, from
+``u_part2`` to ``scan_out[26]`` and from ``u_part0`` to ``scan_out[6]``.
+Its worst boundary hold in either mode is on the ``wb_data`` paths above,
+so the scan ports' hold slack is at least +66.1 ps at SS and +18.9 ps at
+FF.
 
 The run ends with "FLAT FAIL: 5 failures". Three are setup failures at SS in
 the ``func`` mode, and the other two are the same hold failure at FF,
 reported once in each mode. Four port groups miss setup at SS and none
-misses at FF. The worst is ``wr_*`` at -105.9 ps, from
+misses at FF. The worst is ``wr_*`` at -57.5 ps, from
 ``u_wb_select/wr_select[2]``, east of the centre, to
 ``u_part0/u_bank1/u_sram_hi/u_macro/wdata_in[9]`` in the partition farthest
-west, on clocks that spread 108.9 ps at SS across both levels. In FL4 this
-group ended at a write mask pin, behind a chain of slew repair buffers along
-the macro's pin edge (-137.0 ps), which the repair stage has since replaced
-by a buffer for every eight mask pins. The other two setup failures lie
-within one level. The top misses by -16.6 ps from
-``u_exchange/input_select[50]`` to ``u_exchange/ret_data[5]``, and
-``u_part1`` by -5.6 ps from ``u_bank1/read_exchange`` to
-``u_collector/gen_operand[27].data[73]``.
+west, on clocks that spread 99.4 ps at SS across both levels. The path
+passes seven buffers that the partition's hold repair inserted on it,
+four of them beside the register file. In FL5 the
+same path read -105.9 ps, and the top's sharper edge into ``u_part0`` since
+then took 41.9 ps from the first of those buffers. The other two setup
+failures lie within one level. The top misses by -72.6 ps from the input
+``wb_valid[0]`` to ``u_wb_select/arrived[0]``, through six hold buffers of
+the top's repair stage, and ``u_part1`` by -5.6 ps from
+``u_bank1/read_exchange`` to ``u_collector/gen_operand[27].data[73]``.
 
-The hold failure is in the top, from ``u_bank_sched/xchg_entry[1]`` to
-``u_exchange/entry1[1]``, with -6.8 ps at FF in the ``func`` and ``shift``
-modes, as in S12. Every other hold check passes. The worst hold slack at FF
-in the ``func`` mode is +6.7 ps in a partition and +21.9 ps across the
-boundary. The run reports 84 pins over their slew limit at SS and 8 at FF,
-which it does not judge, and its ``check_setup`` report has no line in any
-corner and mode.
+The hold failure is in the top, from ``u_exchange/mode1[0]`` to the scan
+input of ``u_exchange/entry1[1]``, with -12.3 ps at FF in the ``func`` and
+``shift`` modes, as in S14. Every other hold check passes. The worst hold
+slack at FF in the ``func`` mode is +6.6 ps in a partition and +18.9 ps
+across the boundary. The run reports 4 pins over their slew limit at SS and
+none at FF, which it does not judge, and its ``check_setup`` report has no
+line in any corner and mode.

@@ -15,9 +15,10 @@ and result controls, between the top's registers below the row and ports on
 the north edge.
 
 Stations and wires are read from the final databases of the partition's
-repair E9 (route D3) and the top's repair E10 (route DT7). Slack is that of
-the flat run FL5 on S11 and S12, which times the top of sign-off run S12
-(E10) with four copies of the partition of sign-off run S11 (E9), with
+repair E11 (route D3, the same database as E9) and the top's repair E12
+(route DT9). Slack is that of the flat run FL6 on S13 and S14, which times
+the top of sign-off run S14 (E12) with four copies of the partition of
+sign-off run S13 (E11), with
 extracted parasitics and propagated clocks, at SS and FF. The bus figures
 below are those of ``func`` mode. Slack on a path that starts or ends at a
 register file or a uniform memory is an estimate, because those macros have
@@ -25,16 +26,17 @@ typical-only timing models.
 
 The design does not yet meet timing. The flat run ends with "FLAT FAIL: 5
 failures". Three of them are setup failures at SS in ``func`` mode. The worst
-is the boundary path of the write commands at -105.9 ps. The other two lie
-within one level. In ``u_part1`` the path from ``u_bank1/read_exchange`` to
-``u_collector/gen_operand[27].data[73]`` misses by 5.6 ps, and in the top
-the path from ``u_exchange/input_select[50]`` to ``u_exchange/ret_data[5]``
-misses by 16.6 ps. The last two failures are the same hold path at FF,
-counted once in ``func`` and once in ``shift`` mode. It lies in the top,
-from ``u_bank_sched/xchg_entry[1]`` to ``u_exchange/entry1[1]``, at
--6.8 ps. Four of the thirteen buses below (``wr_*``, ``xchg_ret_*``,
-``wb_*`` and ``hold_*``) have negative setup slack at SS, and none has at
-FF. Every bus meets hold at both corners.
+is the path from the input ``wb_valid[0]`` to ``u_wb_select/arrived[0]``
+inside the top at -72.6 ps, through six hold buffers of the top's repair
+stage. The boundary path of the write commands misses by 57.5 ps, and in
+``u_part1`` the path from ``u_bank1/read_exchange`` to
+``u_collector/gen_operand[27].data[73]`` misses by 5.6 ps. The last two
+failures are the same hold path at FF, counted once in ``func`` and once in
+``shift`` mode. It lies in the top, from ``u_exchange/mode1[0]`` to the scan
+input of ``u_exchange/entry1[1]``, at -12.3 ps. Four of the thirteen buses
+below (``wr_*``, ``hold_*``, ``wb_*`` and ``xchg_ret_*``) have negative
+setup slack at SS, and none has at FF. Every bus meets hold at both
+corners.
 
 Pipeline edges are those of the Khiva-OC implementation plan, sections Read
 pipeline and Write-back pipeline (A0, g, D and W0 and the edges counted from
@@ -51,9 +53,9 @@ M6, y 41.2 to 105.2 um) and are captured at A0 by the 138 registers of
 ``u_issue``, placed within 50 um of the edge, and by the stall count
 register. ``u_bank_sched/issue_ready`` at x 202 um captures them at A0 too,
 and launches ``iss_ready`` back to the west edge, gated by the reset
-synchronizer at x 259 um. The bus has 3,894 um of wire below the partition
+synchronizer at x 259 um. The bus has 3,889 um of wire below the partition
 row, mostly on M2 and M3, and none in the channels. The worst setup slack is
-+72.4 ps at SS, at ``iss_ready``.
++54.0 ps at SS, at ``u_bank_sched/issue_ready``.
 
 Read commands and uniform broadcast
 -----------------------------------
@@ -62,17 +64,17 @@ The grant registers ``u_bank_sched/rd_*`` launch the read commands at g from
 the centre below the row (x 234.3 to 295.1 um, y 53.7 to 76.4 um). Each
 partition captures them at g+1 in the command registers of its banks, 15
 registers a bank, through 15 pins in each bank channel. The top's share is
-31,532 um of wire below the row, spread from M2 to M7, most of it on M3 and
-M4. The worst setup slack is +187.9 ps at SS, at
-``u_part3/u_bank2/command_row[0]`` in the partition farthest east.
+31,573 um of wire below the row, spread from M2 to M7, most of it on M3 and
+M4. The worst setup slack is +170.6 ps at SS, at
+``u_part3/u_bank2/command_row[2]`` in the partition farthest east.
 
 The uniform tags are launched at g+1 from ``u_uniform/uni_*`` (x 219.9 to
 264.7 um), and the uniform data comes straight from the two uniform memories
 at the centre (x 261.4 to 318.7 um, y 55.3 to 97.3 um). The partition
 captures both at g+2 in the uniform stations, data registers and arrival
 matches of ``u_xbar``, through 144 pins outside the bank channels. With
-83,486 um of wire below the row, mostly on M3 to M5, this is the longest of
-the south-edge buses at the top. Its worst setup slack is +46.9 ps at SS, at
+81,786 um of wire below the row, mostly on M3 to M5, this is the longest of
+the south-edge buses at the top. Its worst setup slack is +18.9 ps at SS, at
 ``u_part3/u_xbar/arrival_hit[1][5]``.
 
 Exchange
@@ -82,18 +84,18 @@ The exchange output leaves each partition at g+2 from the register file
 macros' read data, selected by the banks' ``read_*`` registers at the north
 end of the bank channels, through the crossbar, on 128 pins outside the bank
 channels. The top captures it at g+3 in ``u_exchange/input_data`` (512
-registers, x 219.3 to 378.2 um, y 66.4 to 105.8 um) with 59,686 um of wire
-below the row and 21 um in the channels. On the partition side the count
-of wire segments is large (M3 19,007) because the cone from these pins
+registers, x 219.3 to 378.2 um, y 66.4 to 105.8 um) with 59,495 um of wire
+below the row and 11 um in the channels. On the partition side the count
+of wire segments is large (M3 19,022) because the cone from these pins
 includes the macros' read data nets, which also feed the rest of the
-crossbar. The worst setup slack is +45.1 ps at SS, at
+crossbar. The worst setup slack is +37.6 ps at SS, at
 ``u_exchange/input_data[63]``.
 
 The exchange return is launched at g+4 by ``u_exchange/ret_*`` (519
 registers, x 202.2 to 376.1 um) and captured at g+5 by the 1,290 collector
 entry registers and 256 of the operand output registers. It uses 135 pins
-outside the bank channels, and the top's wire is 58,283 um below the row,
-with 34 um in the channels. The worst setup slack is -40.8 ps at SS, at an
+outside the bank channels, and the top's wire is 57,666 um below the row,
+with 36 um in the channels. The worst setup slack is -20.3 ps at SS, at an
 operand output register of ``u_part3`` (``u_operand_out/opd_data[468]``).
 
 Dispatch and operands
@@ -104,24 +106,25 @@ to 215.5 um, y 52.9 to 102.9 um) and captured at D-1 by the dispatch station
 ``u_operand_out/dispatch_*`` and the arrival matches ``u_xbar/arrival_hit``.
 Its 58 pins lie outside the bank channels, and the dispatch station's
 registers are spread over most of the partition (x 21.9 to 134.4 um, y 35.6
-to 109.6 um). The top's wire is 30,063 um below the row and 128 um in the
-channels. The worst setup slack is +9.8 ps at SS, at
-``u_part3/u_xbar/arrival_hit[0][6]`` in the partition farthest east.
+to 109.6 um). The top's wire is 29,610 um below the row and 156 um in the
+channels. The worst setup slack is +43.6 ps at SS, at
+``u_part3/u_operand_out/dispatch_swizzle[34]`` in the partition farthest
+east.
 
 The operand data is launched at D by the 768 operand output registers of
-each partition and leaves on the north edge. In E10 every port has a port
+each partition and leaves on the north edge. In E12 every port has a port
 buffer. Those of the operand and result ports over the partitions (``opd_*``
 and ``wb_*``) stand in the 5 um strip between the partitions and the north
 edge, and those of the load return (``ldret_out_*``) just south of the row.
 Each operand bit crosses the strip from its partition pin to its port buffer
-and on to its port, and the bus has 17,990 um of wire in the strip. Sign-off
-run S12 on E10 passes the ``port_buffers`` item of its electrical check.
+and on to its port, and the bus has 18,095 um of wire in the strip. Sign-off
+run S14 on E12 passes the ``port_buffers`` item of its electrical check.
 The controls ``opd_valid``, ``opd_warp`` and ``opd_tag`` are launched by top
 registers placed just below the row and reach the centre channel's pins,
-with 3,090 um of wire in the channels and 80 um over the partitions. The
+with 2,852 um of wire in the channels and 315 um over the partitions. The
 flat run times this bus through the partition pins, so its figure covers
 ``opd_data`` alone, and the controls have no slack figure of their own. The
-worst setup slack is +211.4 ps at SS, at ``opd_data[2322]``.
+worst setup slack is +213.7 ps at SS, at ``opd_data[2322]``.
 
 Results and write commands
 --------------------------
@@ -129,59 +132,62 @@ Results and write commands
 Results enter on the north ports and reach 266 north pins of each
 partition. As for the operands, each result bit passes through the port
 buffer of its port in the strip before it reaches the partition pin, and the
-bus has 8,155 um of wire in the strip. The partition captures them at W0
+bus has 8,182 um of wire in the strip. The partition captures them at W0
 in ``u_result_in``, whose 268 capture registers and clock gates are spread
 from the north edge down to y 55.1 um. The destinations ``wb_warp`` and
 ``wb_reg`` and the valid bits run from the centre channel's pins down to
 ``u_wb_select/arrived*`` (x 286.6 to 349.9 um, y 94.8 to 104.2 um), with
-2,391 um of wire in the channels. The worst setup slack is -36.1 ps at SS,
+2,273 um of wire in the channels. The worst setup slack is -21.7 ps at SS,
 at the result clock gate of ``u_part0``
 (``u_result_in/gen_port[1].u_gate_w0``). The hold slack of this bus is the
-smallest of the boundary paths, +69.9 ps at SS and +21.9 ps at FF, both at
+smallest of the boundary paths, +66.1 ps at SS and +18.9 ps at FF, both at
 result data registers of ``u_part1``.
 
 The write commands are launched at W1 by ``u_wb_select/wr_*`` (40
 registers, x 342.1 to 378.2 um, east of the centre) and drive the register
 file macros' write ports for the write at W2, ``wr_select`` through the
 write data and mask multiplexers. Each bank channel has 10 of these pins,
-and the top's wire is 20,512 um below the row. This bus carries the flat
-run's worst boundary setup path, -105.9 ps at SS, from
+and the top's wire is 20,219 um below the row. This bus carries the flat
+run's worst boundary setup path, -57.5 ps at SS, from
 ``u_wb_select/wr_select[2]`` to
 ``u_part0/u_bank1/u_sram_hi/u_macro/wdata_in[9]`` in the partition farthest
 west. The path runs from east of the centre to the far west before it
 reaches the partition pin. Inside the partition the select drives the write
 data multiplexers of the bank, and each eight of a register file's mask pins
-have a buffer of their own. At FF the bus has +320.8 ps of setup slack.
+have a buffer of their own. Seven buffers of the partition's hold repair
+lie on this path, four of them beside the register file. At FF the bus has
++355.7 ps of setup slack.
 
 The hold commands, ``hold_load`` and ``hold_select``, are launched at W1 by
 ``u_wb_select/queue_valid*`` and ``u_wb_select/hold_select*`` (x 343.9 to
 357.4 um) and captured at W2 by each bank's hold registers and their clock
-gate, through 2 pins per bank channel. The top's wire is 4,426 um below the
-row. The worst setup slack is -29.3 ps at SS, at
-``u_part0/u_bank1/hold_data[67]``, again at the far west.
+gate, through 2 pins per bank channel. The top's wire is 4,234 um below the
+row. The worst setup slack is -40.6 ps at SS, at
+``u_part0/u_bank0/hold_data[97]``, again at the far west.
 
 Load return
 -----------
 
 The load-return input enters on 513 south pins spread under the partition
 row and is captured at n by station 1. Station 1 lines the south edge (y 1.4
-to 2.7 um), and this hop takes only 4,287 um of wire. Station 2 stands just
+to 2.7 um), and this hop takes only 4,608 um of wire. Station 2 stands just
 south of the partition row (y 103.4 to 106.4 um) across the same width, and
-the hop between the stations carries the distance, with 57,218 um of wire.
-At SS the worst setup slack is +124.0 ps on the input and +182.5 ps between
+the hop between the stations carries the distance, with 57,758 um of wire.
+At SS the worst setup slack is +37.8 ps on the input and +212.4 ps between
 the stations. The hop between the stations has the smallest hold slack of
-the load return, +21.5 ps at FF.
+the load return, +24.3 ps at FF.
 
 From station 2 the output runs to 513 north ports on M7, spread over the
 width of the partition row. Each port's buffer, a ``BUFx12f``, stands in the
 top row under the partitions straight below its port, and station 2 drives
-it over a few microns. The routed wire from the buffer to the port still
-climbs the channels instead of crossing the partitions on M7: it takes
-26,761 um below the row, 60,073 um in the channels between the partitions,
-19,704 um along the north strip and only 353 um over the partitions. The
-bus meets timing in the flat run, with +114.5 ps of setup slack at SS, at
-``ldret_out_data[311]``, and +202.0 ps at FF, and none of its pins is over
-the slew limit in S12.
+it over a few microns. From the buffer the wire rises to M7 and crosses the
+partition to its port: the bus has 50,855 um of wire over the partitions,
+9,539 um in the channels between them, 5,695 um below the row and 3,328 um
+along the north strip. The nets in the channels are those at the
+partitions' outer edges, for which the nearest channel is shorter. The bus
+meets timing in the flat run, with +353.1 ps of setup slack at SS, at
+``ldret_out_data[262]``, and +433.6 ps at FF, and none of its pins is over
+the slew limit in S14.
 
 Tables
 ------

@@ -219,27 +219,27 @@ during its own reset.
      - FF setup (ps)
      - FF hold (ps)
    * - ``ldret_in_*`` to station 1
-     - +124.0
-     - +53.4
-     - +277.2
-     - +33.8
+     - +37.8
+     - +55.3
+     - +269.7
+     - +26.0
    * - station 1 to station 2
-     - +182.5
-     - +43.4
-     - +495.2
-     - +21.5
+     - +212.4
+     - +56.8
+     - +515.2
+     - +24.3
    * - station 2 to ``ldret_out_*``
-     - +114.5
-     - +114.3
-     - +202.0
-     - +54.8
+     - +353.1
+     - +90.1
+     - +433.6
+     - +39.6
 
-The slacks are from the flat run on S11 and S12 (FL5), against the 400 ps
+The slacks are from the flat run on S13 and S14 (FL6), against the 400 ps
 budgets above. The output buffers stand just south of the partitions,
-straight below their ports, but most of the output hop's wire still runs up
-the channels between the partitions and along the north edge rather than
-over the partitions on M7 (see the bus plan). No pin of the bus is over the
-slew limit (S12).
+straight below their ports, and 438 of the 513 output nets cross the
+partitions on M7. The others, at the partitions' outer edges, take the
+nearest channel (see the bus plan). No pin of the bus is over the slew limit
+(S14).
 
 Power
 -----
@@ -255,16 +255,16 @@ stand, has two M6 straps of its own, joined to its rails by short M5 straps
 between the groups of north pins. Each partition has an M7 strap of each
 net within 1 um of its centre line.
 
-Sign-off run S12 estimates 327.9 mW at TT (0.7 V) on the bench's workload
-of 2,025 ns, counting each partition at the 75.6 mW of its own run S11. Of
+Sign-off run S14 estimates 327.7 mW at TT (0.7 V) on the bench's workload
+of 2,025 ns, counting each partition at the 75.6 mW of its own run S13. Of
 the partition's figure, 56.5 mW is in the eight register files as their
 typical-only Liberty gives it, 3.9 mW in the clock network and 1.2 mW is
-leakage (S11). The figures are estimates, because the register file and
+leakage (S11, on the same database as S13). The figures are estimates, because the register file and
 uniform SRAM models are typical-only.
 
 The partition's static drop is 0.854% on VSS and 0.817% on VDD against its
-0.5% share, worst at a register file (S11). The top's is 1.57% on VSS and
-1.22% on VDD against its 2.0% share (S12), worst at the supply points of
+0.5% share, worst at a register file (S13). The top's is 1.57% on VSS and
+1.22% on VDD against its 2.0% share (S14), worst at the supply points of
 ``u_part2`` and ``u_part3``. The summed drop is 2.425% on VSS and 2.041% on
 VDD, within the 2.5% limit (``make targets``), although the partition's
 share is exceeded.
@@ -335,12 +335,12 @@ Hand-off views
 Status and limits
 -----------------
 
-The design is not signed off. The partition's sign-off run S11 leaves
-setup and its share of the static drop open, and the top's S12 leaves
-setup, hold, slew at 57 pins, clock slew at one pin and one router marker
-open. The flat run on S11 and S12 (FL5) meets setup at FF, misses hold at
-FF by 6.8 ps inside the top, and misses setup at SS by 105.9 ps across the
-partition boundary (the write commands to ``u_part0``), 16.6 ps inside the
+The design is not signed off. The partition's sign-off run S13 leaves
+setup and its share of the static drop open, and the top's S14 leaves
+setup, hold, slew at 3 pins, clock slew at one pin and two router markers
+open. The flat run on S13 and S14 (FL6) meets setup at FF, misses hold at
+FF by 12.3 ps inside the top, and misses setup at SS by 57.5 ps across the
+partition boundary (the write commands to ``u_part0``), 72.6 ps inside the
 top and 5.6 ps inside a partition. The misses still pending are listed,
 each with its figure and cause, under Status in the Khiva-OC README.
 
@@ -349,7 +349,7 @@ The following were not checked:
 - the block's static drop with the partitions' current (see Power)
 - the static drop with the core's own feed points on the M9 straps
 - the SRAMs' internals, which have neither layout nor a slow or fast timing view
-- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S12) and 36 of the partition's 168 (S11)
+- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S14) and 36 of the partition's 168 (S13)
 - antennas, for which the kit has no rules
 - timing through the clock gates in the ``shift`` mode, because with ``scan_en`` high OpenSTA passes no rising edge through the kit's clock-gate view, so a plain session reports the gated registers as unconstrained
 - test patterns and fault coverage, since no patterns were generated

@@ -13,48 +13,48 @@ hardened partition, `khiva_part`, each serving four lanes.
 ![khiva_part after detailed routing and repair (run E9): the register file macro row along the south edge with its bank channels, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
 The design is **not signed off**. Both levels are routed and repaired: the
-partition with no router marker (E9), the top with one (E10). In the flat
-run across both levels with extracted parasitics, on the sign-off runs S11
-and S12 (FL5), every setup check passes at FF; at SS setup misses by
-105.9 ps on the write commands to the far west partition, by 16.6 ps inside
-the top and by 5.6 ps inside a partition, and hold at FF misses by 6.8 ps
-inside the top. The partition's own sign-off run (S11) passes every check
-except setup (-32.8 ps at SS) and its 0.5% share of the static IR drop
-(0.854%). The top's run (S12) passes its 2.0% share of the drop (1.57%)
-and port skew, and ends `SIGNOFF OPEN`: it misses setup by 16.6 ps at SS
-and hold by 6.8 ps at FF, the slew limit on 57 pins, the clock slew limit
-by 0.97 ps at one pin and has one router marker. Every miss stands in
-`signoff/pending` with its figure and cause.
+partition with no router marker (E9, reproduced by E11), the top with two
+(E12). In the flat run across both levels with extracted parasitics, on the
+sign-off runs S13 and S14 (FL6), every setup check passes at FF; at SS
+setup misses by 57.5 ps on the write commands to the far west partition, by
+72.6 ps inside the top and by 5.6 ps inside a partition, and hold at FF
+misses by 12.3 ps inside the top. The partition's own sign-off run (S13)
+passes every check except setup (-32.8 ps at SS) and its 0.5% share of the
+static IR drop (0.854%). The top's run (S14) passes its 2.0% share of the
+drop (1.57%) and port skew, and ends `SIGNOFF OPEN`: it misses setup by
+66.7 ps at SS and hold by 12.3 ps at FF, the slew limit on 3 pins, the
+clock slew limit by 7.7 ps at one pin, and has two router markers. Every
+miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -105.9 ps across the boundary (write commands to `u_part0`), -16.6 ps in the top, -5.6 ps in a partition; setup at FF met; hold at FF -6.8 ps in the top (exchange entry registers) | FL5, `make flat-timing` on S11 and S12 |
-| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -32.8 ps (SS, 68 endpoints), hold +4.9 ps (FF) | S11, 5047b09 on E9 |
+| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -57.5 ps across the boundary (write commands to `u_part0`), -72.6 ps in the top, -5.6 ps in a partition; setup at FF met; hold at FF -12.3 ps in the top (exchange entry register's scan input) | FL6, `make flat-timing` on S13 and S14 |
+| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -32.8 ps (SS, 68 endpoints), hold +4.9 ps (FF) | S13, f27019a on E11 (the database of E9) |
 | Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -13.0 ps, +0.7 ps | E9, 5047b09 |
 | Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -55.2 ps, -3.1 ps; overflow 23 | G21, 127801b |
-| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -16.6 ps (SS, 4 endpoints); hold -6.8 ps (FF, 8 endpoints) | S12, ce67020 on E10 with E9's views |
-| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -16.6 ps, -6.8 ps | E10, ce67020 |
-| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -300.7 ps, -59.8 ps; overflow 0 | GT7, ce67020 with G21's views |
-| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (S11); top port skew passes, clock slew 60.97 ps at one pin at TT (S12) | S11, S12 |
-| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (S11); top 57 pins over the slew limit at SS and 4 at TT, worst 0.510 ns at the exchange's return registers (S12) | S11, S12 |
-| A buffer or pad at every port | every port that switches | passes at both levels | S11, S12 |
-| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S11); top 1 marker, drc and lvs pass (E10, S12) | S11, S12 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.854% VSS, 0.817% VDD (S11); top 1.57% VSS, 1.22% VDD (S12; S9 2.08%); summed 2.425% VSS, 2.041% VDD | S11, S12, `make targets` |
-| Partition power, workload | estimate | 75.6 mW at TT | S11 |
-| Block power, workload | estimate | 327.9 mW at TT, each partition counted at its own 75.6 mW (S11) | S12 |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -66.7 ps (SS, 2 endpoints); hold -12.3 ps (FF, 3 endpoints) | S14, 6f163d1 on E12 with E9's views |
+| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -78.3 ps, -12.3 ps | E12, 6f163d1 |
+| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -283.0 ps, -41.0 ps; overflow 0 | GT9, 015b0c1 with G21's views |
+| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (S13); top port skew passes (48.3 ps at SS), clock slew 67.7 ps at one pin at TT (S14) | S13, S14 |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (S13); top 3 pins over the slew limit at SS, none at TT or FF, worst 0.378 ns at an exchange return register (S14; S12: 57 pins) | S13, S14 |
+| A buffer or pad at every port | every port that switches | passes at both levels | S13, S14 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S13); top 2 markers, drc and lvs pass (E12, S14) | S13, S14 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.854% VSS, 0.817% VDD (S13); top 1.57% VSS, 1.22% VDD (S14); summed 2.425% VSS, 2.041% VDD | S13, S14, `make targets` |
+| Partition power, workload | estimate | 75.6 mW at TT | S13 |
+| Block power, workload | estimate | 327.7 mW at TT, each partition counted at its own 75.6 mW (S13) | S14 |
 | Partition register clock insertion | as low as the tree allows | 137.4 ps (register file read clocks) to 403.1 ps at SS; mean register arrival 344.7 ps (S8); 295.1 ps of latency in E9's views | E7, S8, E9 |
-| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S11 and S12 |
-| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S11 and S12 |
-| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S11 |
-| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S11 |
-| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S11 |
-| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S11 |
+| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S13 and S14 |
+| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S13 and S14 |
+| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S13 |
+| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S13 |
+| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S13 |
+| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S13 |
 | Partition utilization at floorplan | 48% | 47.9% cells and macros as synthesized (135 x 117.72 um); 46.5% once the synthesis buffers are removed, which `make targets` fails against 48% +- 0.5 point | G21, `make targets` |
-| Partition outline | at most 16,000 um2 | 15,892 um2 | S11 (goals) |
-| SLVT share of cells | at most 28% | 10.3% partition, 4.8% top, 9.5% of both levels | `make targets` on E9 and E10 |
-| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S11 |
+| Partition outline | at most 16,000 um2 | 15,892 um2 | S13 (goals) |
+| SLVT share of cells | at most 28% | 10.3% partition, 4.9% top, 9.4% of both levels | `make targets` on E11 and E12 |
+| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S13 |
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
 
@@ -72,45 +72,59 @@ sizing at five collector entries; constraints by level and mode; the flow of
 both levels to GDS with a repair stage on each routed database; a buffer at
 every port; hold and slew in the partition's sign-off run; the top's 2.0%
 share of the static drop and the summed drop of both levels; the top's port
-skew; at the partition, every sign-off check except slack and ir (S11); at
-the top, every check except slack, clocks, electrical, routing and levels
-(S12, `SIGNOFF OPEN`); the scan shift and four-state simulations of both
-final databases (8 and 38 chains, no unknown control output, E9 and E10);
-the hand-off views (`make handoff`, from E9 and E10); the bus plan and pin
-table generated from the final databases and FL5; CI.
+skew; the load-return output across the partitions on M7 (438 of its 513
+nets carry over 100 um of M7 in E12); at the partition, every sign-off check
+except slack and ir (S13); at the top, every check except slack, clocks,
+electrical, routing and levels (S14, `SIGNOFF OPEN`); the scan shift and
+four-state simulations of both final databases (8 and 38 chains, no unknown
+control output, E11 and E12); the hand-off views (`make handoff`, from E11
+and E12); the bus plan and pin table generated from the final databases and
+FL6; CI.
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
-- Setup on the write commands across the boundary (flat -105.9 ps at a
+- Setup on the write commands across the boundary (flat -57.5 ps at a
   register file's write data pin in `u_part0`), where the command runs from
-  the centre to the far partition and the flat clocks of both levels spread
-  108.9 ps at SS. The partition's own worst setup (-32.8 ps, S11) is on the
-  exchange return from its input pins to the output registers, and the
-  top's (-16.6 ps, S12) on the exchange's return data registers.
-- Hold at FF in the top (-6.8 ps at the exchange's entry registers, S12 and
-  FL5).
-- Slew at the top (57 pins at SS, S12), at the exchange's return data
-  registers and the gates of their select, which are driven over long
-  wires.
+  the centre to the far partition through seven of the partition's hold
+  buffers, and the flat clocks of both levels spread 99.4 ps at SS. The
+  partition's own worst setup (-32.8 ps, S13) is on the exchange return
+  from its input pins to the output registers.
+- Setup in the top (-66.7 ps at SS, S14) from the input `wb_valid[0]`
+  through six hold buffers that the repair stage's 30 ps hold margin put
+  on the path, and hold at FF (-12.3 ps at the scan input of an exchange
+  entry register, where the reroute leaves the capturing clock 66 ps late).
+  The hold margin goes back to 15 ps next (trial X8).
+- Slew at the top (3 pins at SS, S14) at an exchange return data register
+  59 um from its last gate and at two repeaters.
 - The partition's static drop, 0.854% against its 0.5% share, worst on a
-  register file crossed by one M5 strap pair (S11).
-- Clock slew at one load-return register (60.97 ps at TT against 60 ps) and
-  one router marker at a uniform memory's pin edge at the top (S12).
+  register file whose M4 rails meet one M5 strap pair (S13). Straps every
+  1.8 um over each register file, kept out of the lowest 8 um where the
+  partition's inputs cross the macro row, routed at global route with 6
+  overflow and read 0.44% in a static analysis (G25, X6); they are the next
+  build.
+- Clock slew at one load-return register (67.7 ps at TT against 60 ps) and
+  two router markers at a uniform memory's pin edge at the top (S14).
 - Partition utilization at floorplan (46.5% against 48% +- 0.5 point) and
   the flat clock spread (`make targets`).
-- The load-return output still leaves the row through the channels, not
-  over the partitions on M7. Probes on GT7 showed that the installed global
-  router keeps every layer over an instance of class `BLOCK` free of
-  routes, whatever its obstructions: with the partition's class changed to
-  `CORE` while it ran, three of these nets crossed on M7. The same rule
-  keeps M5 and M6 over the register files free at the partition. A trial
-  global route that hid the class while it ran took 432 of the 513 nets
-  over the partitions on M7 at the top, with no overflow, and its detailed
-  route ended with no marker (67.6 mm of M7 against 22.5 mm); carrying it
-  through repair and sign-off is the next step (record
-  `runs/e9_mask_trees_and_centre_straps.rst`).
 - Release 1.0: no `make signoff` from a clean checkout has been run, and
   nothing is signed off.
+
+Changes since S12 (records X6 to FL6 in
+`runs/x6_register_file_straps_and_top_crossing.rst`):
+
+- The global route stage and the repair stage's reroute show the top's
+  macros to the router as core cells while it runs, since the installed
+  router leaves every layer over a `BLOCK` instance unused. The load-return
+  output now crosses the partitions on M7: its M7 rose from 7.6 to 55.3 mm
+  and its flat setup slack at SS from 114.5 to 353.1 ps (E10, E12; FL5,
+  FL6).
+- The top repairs slew and load with 40% margins. Its slew pins fell from
+  57 to 3 (S12, S14), and the flat boundary miss from -105.9 to -57.5 ps.
+  Its 30 ps hold margin added 6,063 hold buffers and made the top's setup
+  and hold worse (-16.6 to -66.7 ps, -6.8 to -12.3 ps).
+- Three placements of register file straps were tried at the partition;
+  two failed at global route (P6, G23) and the third (G25) is ready to
+  build.
 
 Changes since S9 (records E9 to FL5 in
 `runs/e9_mask_trees_and_centre_straps.rst`):
