@@ -1,5 +1,5 @@
 X6 to S14: register file straps, the top's M7 crossing and its repair margins
-============================================================================
+=============================================================================
 
 The last series left two causes to act on: the partition's static drop on
 its register files (S11, 0.854%) and the global router's rule that keeps
@@ -47,8 +47,8 @@ is left is the standard cells' own, which the straps do not change.
   the partition from its floorplan. The placement changed, since the
   placer's congestion estimate sees the grid, and with it the partition's
   pin positions, so the top would have had to be placed again. Its global
-  route ended with 197 overflow (158 on M5) in the band along the south
-  edge and failed the stage's gate (FLW-0045). A top placed on P6's views
+  route ended with 197 overflow (158 on M5), mostly in the band along the
+  south edge, and failed the stage's gate (FLW-0045). A top placed on P6's views
   (T9, GT8) reached -106.2 ps at SS and -48.5 ps at FF at global route
   against X4's -283.0 and -41.0, which shows how far the top's global route
   figures move with its placement; it was not carried on.
@@ -71,7 +71,7 @@ The partition's static drop therefore stays at S11's figure, and its
 pending row names G25 as the next attempt.
 
 The top's global route across the partitions (GT9, DT9)
---------------------------------------------------------
+-------------------------------------------------------
 
 The global route stage now shows the top's macros to the router as core
 cells while it runs and gives them back their class at once (commit
