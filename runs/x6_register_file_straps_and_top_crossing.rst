@@ -205,9 +205,11 @@ reproduced those files. It took 76 min beside X8 and E11's reroute. S13 was
 S14 ended ``SIGNOFF OPEN`` with 24 checks passed and routing, slack,
 clocks, electrical and levels open. S13 ended ``SIGNOFF OPEN`` with 26
 passed and ir and slack open, as S11. The clock slew at station 1 is on
-the same tree as in S12. Its leaf net (12 sinks over 52 x 70 um, the
-register 70 um south of the buffer) is routed again by every repair stage,
-and was not analysed further. Scan shift (8 and 38 chains) and four-state simulations
+the same tree as in S12. The tree builder hangs this register alone on a
+branch net (``clknet_3_5_0_clk_regs``) whose other loads are ten leaf
+buffers at y 41.6 to 72.1 um, so its wire runs 70 um south to the register
+on the south edge. Every repair stage routes that net again. A leaf buffer
+of its own near station 1 is the fix at the clock tree stage. Scan shift (8 and 38 chains) and four-state simulations
 pass on E11 and E12.
 
 ``make flat-timing`` on S13 and S14 (FL6) and ``make targets``:
