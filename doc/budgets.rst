@@ -345,8 +345,7 @@ four of them beside the register file. In FL5 the
 same path read -105.9 ps, and the top's sharper edge into ``u_part0`` since
 then took 41.9 ps from the first of those buffers. The other two setup
 failures lie within one level. The top misses by -72.6 ps from the input
-``wb_valid[0]`` to ``u_wb_select/arrived[0]``, through six hold buffers of
-the top's repair stage, and ``u_part1`` by -5.6 ps from
+``wb_valid[0]`` to ``u_wb_select/arrived[0]``, through six hold buffers, and ``u_part1`` by -5.6 ps from
 ``u_bank1/read_exchange`` to ``u_collector/gen_operand[27].data[73]``.
 
 The hold failure is in the top, from ``u_exchange/mode1[0]`` to the scan

@@ -27,8 +27,7 @@ typical-only timing models.
 The design does not yet meet timing. The flat run ends with "FLAT FAIL: 5
 failures". Three of them are setup failures at SS in ``func`` mode. The worst
 is the path from the input ``wb_valid[0]`` to ``u_wb_select/arrived[0]``
-inside the top at -72.6 ps, through six hold buffers of the top's repair
-stage. The boundary path of the write commands misses by 57.5 ps, and in
+inside the top at -72.6 ps, through six hold buffers. The boundary path of the write commands misses by 57.5 ps, and in
 ``u_part1`` the path from ``u_bank1/read_exchange`` to
 ``u_collector/gen_operand[27].data[73]`` misses by 5.6 ps. The last two
 failures are the same hold path at FF, counted once in ``func`` and once in

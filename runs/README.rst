@@ -1112,6 +1112,17 @@ routing. Area is the standard-cell area in the placed database.
      - 
      - 
      - 
+   * - X8
+     - khiva_oc
+     - 6f163d1 with a 15 ps hold margin, on DT9, views of E9, scratch folder
+     - repair, routed again, finish (trial)
+     - -76.3 (extracted)
+     - -114.9
+     - -10.2 (FF)
+     - not reported
+     - 17 router markers
+     - 
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate

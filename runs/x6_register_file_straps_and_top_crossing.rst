@@ -132,20 +132,37 @@ The repair took 67 min, 53 min of it in the detailed route (peak 25.1 GB).
 
 The slew margin did what it was for. The hold margin did not: the hold
 repair put 6,063 buffers in (E10: 1,245) and still reached only +13.8 ps at
-FF before the reroute. Two of its side effects are now the top's worst
-paths:
+FF before the reroute. The top's worst paths are now these:
 
 - setup: six hold buffers on the path from the input ``wb_valid[0]``
-  (500 ps input delay) to ``u_wb_select/arrived[0]`` take about 300 ps; the
-  other endpoints are at -0.8 ps and better.
+  (500 ps input delay) to ``u_wb_select/arrived[0]`` take about 300 ps,
+  three of them from the stages before routing and three from the repair
+  stage; the other endpoints are at -0.8 ps and better.
 - hold: ``u_exchange/mode1[0]`` to ``u_exchange/entry1[1]/SI`` misses by
   12.3 ps because the capturing clock arrives 66 ps after the launching
   one at FF. The reroute changes the clock nets' wires too, and the repair
   cannot see that skew beforehand.
 
-The hold margin should go back to 15 ps and the clock nets keep their wires
-through the reroute; neither was tried, because the repair script is shared
-by both levels and the partition's repair (E11) had started with it.
+X8 ran the same repair with a 15 ps hold margin in a scratch folder (copy
+of the repair script with that one change, E9's views). It was killed once
+by the kernel's out-of-memory handling while the main build folder's repair
+ran beside it, and then ran again, 84 min, most of it in a detailed route
+that ended with 17 markers after 16 iterations:
+
+::
+
+  [INFO RSZ-0032] Inserted 1204 hold buffers.
+  [INFO FLW-0080] eco: 2604 cells added, 521 resized, 0 removed
+  repaired ss setup -84.9 ps  hold 37.4 ps
+  repaired ff setup 198.1 ps  hold 13.8 ps
+  router markers 17
+  10_final     ss setup -76.3 ps, ff hold -10.2 ps, 9 slew pins at SS
+
+The same six buffers stand on the ``wb_valid[0]`` path, so the margin is
+not its cause, and the hold miss at ``entry1[1]/SI`` stays. The next
+attempts are at their causes: the clock nets keep their wires through the
+reroute, and the hold buffers on the ``wb_valid`` path are traced to the
+stage and check that asked for them. Neither was tried.
 
 The partition's repair again (E11)
 ----------------------------------
@@ -254,6 +271,7 @@ What was not run
 
 - G25 was judged at global route only; it was not routed, repaired or
   signed off, and its drop is X6's estimate.
+- X8 was not taken further; its figures are from its own finish stage.
 - X7's repair ran outside make in a scratch folder and was then copied into
   the build with make's input records written for it; the inputs were the
   same files that make would have given it (the routed database DT9, the

@@ -90,10 +90,11 @@ Open, each with its cause in `signoff/pending` and the records in `runs/`:
   partition's own worst setup (-32.8 ps, S13) is on the exchange return
   from its input pins to the output registers.
 - Setup in the top (-66.7 ps at SS, S14) from the input `wb_valid[0]`
-  through six hold buffers that the repair stage's 30 ps hold margin put
-  on the path, and hold at FF (-12.3 ps at the scan input of an exchange
-  entry register, where the reroute leaves the capturing clock 66 ps late).
-  The hold margin goes back to 15 ps next (trial X8).
+  through six hold buffers, three from the stages before routing and three
+  from the repair stage, and hold at FF (-12.3 ps at the scan input of an
+  exchange entry register, where the reroute leaves the capturing clock
+  66 ps late). With a 15 ps hold margin instead of 30 ps (trial X8) the
+  same path read -76.3 ps and hold -10.2 ps.
 - Slew at the top (3 pins at SS, S14) at an exchange return data register
   59 um from its last gate and at two repeaters.
 - The partition's static drop, 0.854% against its 0.5% share, worst on a
@@ -120,8 +121,9 @@ Changes since S12 (records X6 to FL6 in
   FL6).
 - The top repairs slew and load with 40% margins. Its slew pins fell from
   57 to 3 (S12, S14), and the flat boundary miss from -105.9 to -57.5 ps.
-  Its 30 ps hold margin added 6,063 hold buffers and made the top's setup
-  and hold worse (-16.6 to -66.7 ps, -6.8 to -12.3 ps).
+  Its 30 ps hold margin added 6,063 hold buffers. The top's setup and hold
+  are worse than in S12 (-16.6 to -66.7 ps, -6.8 to -12.3 ps), and trial X8
+  with a 15 ps margin reads about the same (-76.3 and -10.2 ps).
 - Three placements of register file straps were tried at the partition;
   two failed at global route (P6, G23) and the third (G25) is ready to
   build.
