@@ -145,8 +145,9 @@ FF before the reroute. The top's worst paths are now these:
 
 X8 ran the same repair with a 15 ps hold margin in a scratch folder (copy
 of the repair script with that one change, E9's views). It was killed once
-by the kernel's out-of-memory handling while the main build folder's repair
-ran beside it, and then ran again, 84 min, most of it in a detailed route
+by the kernel's out-of-memory handling while a second run of the top's
+repair, started by mistake in the main build folder when its input records
+were written and stopped there, ran beside it, and then ran again, 84 min, most of it in a detailed route
 that ended with 17 markers after 16 iterations:
 
 ::
