@@ -104,9 +104,15 @@ $(PART)/inputs/cts.route.md5: $(PART)/6_dpl.odb $(PART_CONSTRAINTS) $(COMMON) fl
 $(PART)/7_cts.odb: $(PART)/inputs/cts.route.md5
 	$(call run,7_cts,$(PART),env IN_DB=$(PART)/6_dpl.odb $(ROUTE_ENV),$(OPENROAD) flow/cts.tcl)
 
-$(PART)/inputs/grt.route.md5: $(PART)/7_cts.odb $(PART_CONSTRAINTS) $(COMMON) flow/global_route.tcl FORCE
+# register file straps, kept apart from the floorplan's grid, whose placement
+# they would change
+$(PART)/inputs/straps.route.md5: $(PART)/7_cts.odb $(COMMON) flow/part_straps.tcl FORCE
+$(PART)/7_straps.odb: $(PART)/inputs/straps.route.md5
+	$(call run,7_straps,$(PART),env IN_DB=$(PART)/7_cts.odb $(ROUTE_ENV),$(OPENROAD) flow/part_straps.tcl)
+
+$(PART)/inputs/grt.route.md5: $(PART)/7_straps.odb $(PART_CONSTRAINTS) $(COMMON) flow/global_route.tcl FORCE
 $(PART)/8_grt.odb: $(PART)/inputs/grt.route.md5
-	$(call run,8_grt,$(PART),env IN_DB=$(PART)/7_cts.odb $(ROUTE_ENV),$(OPENROAD) flow/global_route.tcl)
+	$(call run,8_grt,$(PART),env IN_DB=$(PART)/7_straps.odb $(ROUTE_ENV),$(OPENROAD) flow/global_route.tcl)
 
 $(PART)/inputs/drt.route.md5: $(PART)/8_grt.odb $(PART_CONSTRAINTS) $(COMMON) flow/detail_route.tcl FORCE
 $(PART)/9_drt.odb: $(PART)/inputs/drt.route.md5
