@@ -147,6 +147,52 @@ foreach root $mask_roots {
 utl::info FLW 82 "eco: write mask trees of [llength $mask_roots] roots, $mask_removed chain buffers removed, $mask_buffers buffers added"
 puts $handle "write mask: $mask_removed chain buffers removed, $mask_buffers buffers added"
 
+# slow clock sinks
+# The tree builder can hang a lone register on a branch net whose other
+# loads lie far away: u_ldret_station1/out_valid in S14 sat 100 um from its
+# driver with 67.7 ps of clock slew at TT against 60. A register clock pin
+# more than 60 um from its driver and over 72 ps at SS gets a leaf buffer half
+# way along its wire. Nearer pins over that slew are many (21 on DT9) and
+# passed at TT in S14. Clock gates are left alone, since a buffer ahead of one
+# moves a whole group of port registers against the port skew limit.
+set far_sinks 0
+set slew_bound 72.0
+set far_bound [ord::microns_to_dbu 60]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {!$found} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set sink_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $sink_name] slew_max]
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    if {!$found || $slew <= $slew_bound || abs($sink_x - $driver_x) + abs($sink_y - $driver_y) <= $far_bound} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $sink_name] \
+      -location [list [ord::dbu_to_microns [expr {($sink_x + $driver_x) / 2}]] \
+        [ord::dbu_to_microns [expr {($sink_y + $driver_y) / 2}]]] \
+      -buffer_name far_clock_buffer$far_sinks -net_name far_clock_net$far_sinks
+    [$iterm getNet] setSigType CLOCK
+    puts $handle [format "slow clock sink %s, %.1f ps at ss, %.1f um from its driver" $sink_name $slew \
+      [ord::dbu_to_microns [expr {abs($sink_x - $driver_x) + abs($sink_y - $driver_y)}]]]
+    incr far_sinks
+  }
+}
+utl::info FLW 87 "eco: $far_sinks slow clock sinks buffered"
+
 # slew and load first, then setup and hold
 # the margins cover what routing every net again costs: in E2c the repair
 # estimated +1.3 ps setup and +9.0 ps hold, and the rerouted partition gave
@@ -212,7 +258,18 @@ set top_layer [expr {$design eq "khiva_part" ? "M6" : "M7"}]
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-$top_layer 0.1
-set_routing_layers -signal M2-$top_layer
+# The top's clock nets are held to M4 and M5, where the routing stage had
+# put 6.6 of their 7.3 mm above M3 (DT9), so that the clock arrivals that
+# the repair above worked from stay as they were. Routed again with the
+# rest, 9.7 of 13.5 mm went up to M6 and M7 (E12): the hold slack at FF of
+# u_wb_select/arrived[0] went from 13.8 ps in the repair to 110.6 ps at
+# sign-off, six hold buffers too many for its setup, and that of
+# u_exchange/entry1[1]/SI fell to -12.3 ps.
+if {$design eq "khiva_oc"} {
+  set_routing_layers -signal M2-$top_layer -clock M4-M5
+} else {
+  set_routing_layers -signal M2-$top_layer
+}
 pin_access
 # The router weighs layer resistance for the worst tenth of the nets. Without
 # it the top's nets across the partition row climbed the channels on M3 and
