@@ -1123,6 +1123,72 @@ routing. Area is the standard-cell area in the placed database.
      - 17 router markers
      - 
      - 
+   * - G26
+     - khiva_part
+     - e30e199 on G21's clock tree database, register file straps stage
+     - global route, same result as trial G25
+     - -52.6
+     - not reported
+     - 0.0
+     - 6
+     - not run
+     - 52,407
+     - 60.9%
+   * - D4
+     - khiva_part
+     - e30e199 on G26
+     - detailed route
+     - -110.3 (extracted)
+     - -20,394
+     - -1.7 (FF, extracted)
+     - 6 (G26)
+     - 0 markers
+     - 52,407
+     - 60.9%
+   * - X9
+     - khiva_oc
+     - separate repair stage with incremental routing, on E12, views of E9, scratch folder
+     - stopped in detailed route after 7 minutes (the whole level routed again)
+     - -0.8 (estimate before routing)
+     - -0.8
+     - +10.5 (FF, estimate)
+     - not reported
+     - 408,134 at a fifth of the first pass
+     - 
+     - 
+   * - X10
+     - khiva_oc
+     - 7ad83db's repair stage before its final bounds, on DT9, views of E9, scratch folder
+     - repair and global route (trial)
+     - -56.3 (global route)
+     - not reported
+     - -7.1 (FF, global route)
+     - not reported
+     - not run
+     - 
+     - 
+   * - E13
+     - khiva_part
+     - 7ad83db on D4
+     - repair, routed again, finish, views, GDS
+     - -29.3 (extracted)
+     - -386
+     - +3.0 (FF)
+     - not reported
+     - 0 markers
+     - 54,528
+     - 61.9%
+   * - S15
+     - khiva_part
+     - 7ad83db on E13
+     - signoff
+     - -29.3
+     - -555
+     - +6.7
+     - 
+     - drc and lvs pass
+     - 54,528
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -1157,5 +1223,6 @@ The records below give the reports' own lines, the cause and the fix.
    gt6_top_strip_supply
    e9_mask_trees_and_centre_straps
    x6_register_file_straps_and_top_crossing
+   g26_register_file_straps_and_top_clocks
 
 Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E12 and E9, which E11 reproduced) are in ``images/``, made by ``make pictures``.
