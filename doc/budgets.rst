@@ -241,20 +241,19 @@ views leave the driving cell out.
 Flat slack
 ----------
 
-The flat run on S13 and S14 (FL6) times the final netlists and extracted
+The flat run on S15 and S16 (FL7) times the final netlists and extracted
 parasitics of both levels in one session a corner and mode, with propagated
-clocks and each partition's parasitics read into its instance. S13 is the
-partition's sign-off run on E11, the same database as E9, whose repair
-stage gives every eight write mask pins a buffer of their own. S14 is the
-top's sign-off run on its repaired database of E12 (route DT9), whose global
-routes cross the partitions on M7. E12 has a port buffer on every port.
-Those of the ``opd_`` and ``wb_`` ports over the partitions sit in the 5 um
-strip between the partitions and the north edge, and those of the
-``ldret_out_`` ports just south of the partitions. The figures below are
-from the ``func`` mode, and the design does not yet meet timing at SS.
-Slack on ``wr_*``, ``xchg_out_data`` and ``uni_*`` is an estimate, because
-the register files and uniform memories at their ends have typical-only
-timing models.
+clocks and each partition's parasitics read into its instance. S15 is the
+partition's sign-off run on E13, the first database with the register file
+straps. S16 is the top's sign-off run on its repaired database of E14
+(route DT9), whose global routes cross the partitions on M7. E14 has a port
+buffer on every port. Those of the ``opd_`` and ``wb_`` ports over the
+partitions sit in the 5 um strip between the partitions and the north
+edge, and those of the ``ldret_out_`` ports just south of the partitions.
+The figures below are from the ``func`` mode, and the design does not yet
+meet timing at SS. Slack on ``wr_*``, ``xchg_out_data`` and ``uni_*`` is an
+estimate, because the register files and uniform memories at their ends
+have typical-only timing models.
 
 .. list-table::
    :header-rows: 1
@@ -267,91 +266,90 @@ timing models.
      - FF hold (ps)
    * - ``rd_*``
      - top to partition
-     - +170.6
-     - +245.3
-     - +523.0
-     - +86.2
+     - +165.6
+     - +226.2
+     - +511.9
+     - +79.5
    * - ``disp_*``
      - top to partition
-     - +43.6
-     - +152.1
-     - +411.5
-     - +64.2
+     - -3.8
+     - +142.9
+     - +401.2
+     - +56.3
    * - ``wr_*``
      - top to partition
-     - -57.5
-     - +191.0
-     - +355.7
-     - +100.6
+     - +3.8
+     - +190.8
+     - +355.0
+     - +89.4
    * - ``hold_*``
      - top to partition
-     - -40.6
-     - +189.3
-     - +302.3
-     - +101.2
+     - +9.8
+     - +186.7
+     - +347.5
+     - +100.1
    * - ``rst_n``
      - top to partition
-     - +266.2
-     - +215.6
-     - +572.2
-     - +78.0
+     - +246.6
+     - +205.9
+     - +549.6
+     - +72.0
    * - ``uni_*``
      - top to partition
-     - +18.7
-     - +220.5
-     - +262.4
-     - +114.0
+     - +55.3
+     - +187.4
+     - +306.0
+     - +90.9
    * - ``xchg_ret_*``
      - top to partition
-     - -20.3
-     - +148.4
-     - +288.4
-     - +51.3
+     - -52.6
+     - +156.4
+     - +254.5
+     - +54.7
    * - ``xchg_out_data``
      - partition to top
-     - +37.6
-     - +147.0
-     - +265.0
-     - +79.7
+     - +21.2
+     - +148.3
+     - +258.6
+     - +77.4
    * - ``opd_data``
      - partition to top port
-     - +213.7
-     - +99.6
-     - +417.7
-     - +47.4
+     - +221.5
+     - +96.5
+     - +422.6
+     - +39.2
    * - ``wb_*``
      - top port to partition
-     - -21.7
-     - +66.1
-     - +184.7
-     - +18.9
+     - -44.8
+     - +60.7
+     - +174.7
+     - +16.0
 
 The run reports no slack per group for ``scan_*``. Its worst boundary setup
-in the ``shift`` mode is +6,938.5 ps at SS and +7,154.9 ps at FF, from
-``u_part2`` to ``scan_out[26]`` and from ``u_part0`` to ``scan_out[6]``.
+in the ``shift`` mode is +6,939.6 ps at SS and +7,130.2 ps at FF, from
+``u_part2`` to ``scan_out[26]`` and from ``u_part0`` to ``scan_out[8]``.
 Its worst boundary hold in either mode is on the ``wb_data`` paths above,
-so the scan ports' hold slack is at least +66.1 ps at SS and +18.9 ps at
+so the scan ports' hold slack is at least +60.7 ps at SS and +16.0 ps at
 FF.
 
 The run ends with "FLAT FAIL: 5 failures". Three are setup failures at SS in
 the ``func`` mode, and the other two are the same hold failure at FF,
-reported once in each mode. Four port groups miss setup at SS and none
-misses at FF. The worst is ``wr_*`` at -57.5 ps, from
-``u_wb_select/wr_select[2]``, east of the centre, to
-``u_part0/u_bank1/u_sram_hi/u_macro/wdata_in[9]`` in the partition farthest
-west, on clocks that spread 99.4 ps at SS across both levels. The path
-passes seven buffers that the partition's hold repair inserted on it,
-four of them beside the register file. In FL5 the
-same path read -105.9 ps, and the top's sharper edge into ``u_part0`` since
-then took 41.9 ps from the first of those buffers. The other two setup
-failures lie within one level. The top misses by -72.6 ps from the input
-``wb_valid[0]`` to ``u_wb_select/arrived[0]``, through six hold buffers, and ``u_part1`` by -5.6 ps from
-``u_bank1/read_exchange`` to ``u_collector/gen_operand[27].data[73]``.
+reported once in each mode. Three port groups miss setup at SS and none
+misses at FF. The worst is ``xchg_ret_*`` at -52.6 ps, from
+``u_exchange/ret_entry[0]`` to ``u_part3/u_operand_out/opd_data[59]``, then
+``wb_*`` at -44.8 ps into a write-back clock gate's enable in ``u_part0``
+and ``disp_*`` at -3.8 ps, on clocks that spread 103.0 ps at SS across both
+levels. The write commands (``wr_*``), FL6's worst group at -57.5 ps, now
+pass with +3.8 ps. The other two setup failures lie within one level. The
+top misses by -62.2 ps from the input ``wb_valid[0]`` to
+``u_wb_select/arrived[0]``, through six hold buffers, and ``u_part1`` by
+-21.9 ps from ``u_bank3/read_source[0]`` to the enable of the clock gate of
+``u_collector/gen_operand[17]``.
 
-The hold failure is in the top, from ``u_exchange/mode1[0]`` to the scan
-input of ``u_exchange/entry1[1]``, with -12.3 ps at FF in the ``func`` and
-``shift`` modes, as in S14. Every other hold check passes. The worst hold
-slack at FF in the ``func`` mode is +6.6 ps in a partition and +18.9 ps
-across the boundary. The run reports 4 pins over their slew limit at SS and
-none at FF, which it does not judge, and its ``check_setup`` report has no
-line in any corner and mode.
+The hold failure is in the top, from ``u_exchange/input_keep[12]`` to the
+scan input of ``u_exchange/input_data[257]``, with -11.3 ps at FF in the
+``func`` and ``shift`` modes, as in S16. Every other hold check passes. The
+worst hold slack at FF in the ``func`` mode is +8.3 ps in a partition and
++16.0 ps across the boundary. The run reports 66 pins over their slew limit
+at SS and 43 at FF, which it does not judge, and its ``check_setup`` report
+has no line in any corner and mode.

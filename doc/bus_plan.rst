@@ -14,17 +14,21 @@ have to cross the partition row are the load-return output and the operand
 and result controls, between the top's registers below the row and ports on
 the north edge.
 
-Stations and wires are read from the final databases of the partition's
-repair E11 (route D3, the same database as E9) and the top's repair E12
-(route DT9). Slack is that of the flat run FL6 on S13 and S14, which times
-the top of sign-off run S14 (E12) with four copies of the partition of
-sign-off run S13 (E11), with
-extracted parasitics and propagated clocks, at SS and FF. The bus figures
-below are those of ``func`` mode. Slack on a path that starts or ends at a
-register file or a uniform memory is an estimate, because those macros have
-typical-only timing models.
+The text below reads stations and wires from the final databases of the
+partition's repair E11 (route D3, the same database as E9) and the top's
+repair E12 (route DT9), and slack from the flat run FL6 on S13 and S14, with
+extracted parasitics and propagated clocks, at SS and FF. The tables were
+generated again from the later databases E13 (with the register file
+straps) and E14 and from their flat run FL7 on S15 and S16, and where the
+two differ the tables hold the current figures. In FL7 the write commands
+(``wr_*``, +3.8 ps) and hold controls (``hold_*``, +9.8 ps) pass at SS, and
+the exchange return (``xchg_ret_*``, -52.6 ps), the write-back inputs
+(``wb_*``, -44.8 ps) and the dispatch commands (``disp_*``, -3.8 ps) miss.
+The bus figures are those of ``func`` mode. Slack on a path that starts or
+ends at a register file or a uniform memory is an estimate, because those
+macros have typical-only timing models.
 
-The design does not yet meet timing. The flat run ends with "FLAT FAIL: 5
+The design does not yet meet timing. FL6 ended with "FLAT FAIL: 5
 failures". Three of them are setup failures at SS in ``func`` mode. The worst
 is the path from the input ``wb_valid[0]`` to ``u_wb_select/arrived[0]``
 inside the top at -72.6 ps, through six hold buffers. The boundary path of the write commands misses by 57.5 ps, and in

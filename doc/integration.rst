@@ -219,27 +219,26 @@ during its own reset.
      - FF setup (ps)
      - FF hold (ps)
    * - ``ldret_in_*`` to station 1
-     - +37.8
-     - +55.3
-     - +269.7
-     - +26.0
+     - +54.5
+     - +25.8
+     - +275.5
+     - +7.7
    * - station 1 to station 2
-     - +212.4
-     - +56.8
-     - +515.2
-     - +24.3
+     - +200.0
+     - +39.2
+     - +497.7
+     - +13.7
    * - station 2 to ``ldret_out_*``
-     - +353.1
-     - +90.1
-     - +433.6
-     - +39.6
+     - +335.3
+     - +82.9
+     - +401.2
+     - +35.4
 
-The slacks are from the flat run on S13 and S14 (FL6), against the 400 ps
+The slacks are from the flat run on S15 and S16 (FL7), against the 400 ps
 budgets above. The output buffers stand just south of the partitions,
-straight below their ports, and 438 of the 513 output nets cross the
+straight below their ports, and most of the output nets cross the
 partitions on M7. The others, at the partitions' outer edges, take the
-nearest channel (see the bus plan). No pin of the bus is over the slew limit
-(S14).
+nearest channel (see the bus plan).
 
 Power
 -----
@@ -255,19 +254,22 @@ stand, has two M6 straps of its own, joined to its rails by short M5 straps
 between the groups of north pins. Each partition has an M7 strap of each
 net within 1 um of its centre line.
 
-Sign-off run S14 estimates 327.7 mW at TT (0.7 V) on the bench's workload
-of 2,025 ns, counting each partition at the 75.6 mW of its own run S13. Of
+Sign-off run S16 estimates 327.7 mW at TT (0.7 V) on the bench's workload
+of 2,025 ns, counting each partition at the 75.6 mW of its own run S15. Of
 the partition's figure, 56.5 mW is in the eight register files as their
 typical-only Liberty gives it, 3.9 mW in the clock network and 1.2 mW is
-leakage (S11, on the same database as S13). The figures are estimates, because the register file and
-uniform SRAM models are typical-only.
+leakage (S11, on the database of E9, before the register file straps). The
+figures are estimates, because the register file and uniform SRAM models
+are typical-only.
 
-The partition's static drop is 0.854% on VSS and 0.817% on VDD against its
-0.5% share, worst at a register file (S13). The top's is 1.57% on VSS and
-1.22% on VDD against its 2.0% share (S14), worst at the supply points of
-``u_part2`` and ``u_part3``. The summed drop is 2.425% on VSS and 2.041% on
-VDD, within the 2.5% limit (``make targets``), although the partition's
-share is exceeded.
+Each register file has M5 straps of its own every 1.8 um, joined to its M4
+rails and to the partition's M6 straps, except over its lowest 8 um, where
+the partition's inputs cross the macro row. The partition's static drop is
+0.499% on VSS and 0.361% on VDD against its 0.5% share (S15; 0.854% in S13
+without the straps). The top's is 1.57% on VSS and 1.22% on VDD against its
+2.0% share (S16), worst at the supply points of ``u_part2`` and
+``u_part3``. The summed drop is 2.071% on VSS and 1.585% on VDD, within the 2.5% limit (``make
+targets``).
 
 Scan
 ----
@@ -335,21 +337,21 @@ Hand-off views
 Status and limits
 -----------------
 
-The design is not signed off. The partition's sign-off run S13 leaves
-setup and its share of the static drop open, and the top's S14 leaves
-setup, hold, slew at 3 pins, clock slew at one pin and two router markers
-open. The flat run on S13 and S14 (FL6) meets setup at FF, misses hold at
-FF by 12.3 ps inside the top, and misses setup at SS by 57.5 ps across the
-partition boundary (the write commands to ``u_part0``), 72.6 ps inside the
-top and 5.6 ps inside a partition. The misses still pending are listed,
-each with its figure and cause, under Status in the Khiva-OC README.
+The design is not signed off. The partition's sign-off run S15 leaves
+setup and slew at 12 pins open, and the top's S16 leaves setup, hold, port
+skew, slew at 13 pins and three router markers open. The flat run on S15
+and S16 (FL7) meets setup at FF, misses hold at FF by 11.3 ps inside the
+top, and misses setup at SS by 52.6 ps across the partition boundary (the
+exchange return to ``u_part3``), 62.2 ps inside the top and 21.9 ps inside
+a partition. The misses still pending are listed, each with its figure and
+cause, under Status in the Khiva-OC README.
 
 The following were not checked:
 
 - the block's static drop with the partitions' current (see Power)
 - the static drop with the core's own feed points on the M9 straps
 - the SRAMs' internals, which have neither layout nor a slow or fast timing view
-- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S14) and 36 of the partition's 168 (S13)
+- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S16) and 36 of the partition's 168 (S15)
 - antennas, for which the kit has no rules
 - timing through the clock gates in the ``shift`` mode, because with ``scan_en`` high OpenSTA passes no rising edge through the kit's clock-gate view, so a plain session reports the gated registers as unconstrained
 - test patterns and fault coverage, since no patterns were generated

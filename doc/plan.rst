@@ -402,7 +402,12 @@ to M7 and crosses the partitions on M7 only.
 Power grid
 ----------
 
-The partition grid has M1 rails and M5 and M6 straps. The top grid has rails,
+The partition grid has M1 rails and M5 and M6 straps at a 5.4 um pitch.
+Over each register file, whose M4 rails meet the 5.4 um grid only once,
+M5 straps every 1.8 um join the rails to the M6 straps. They stop 8 um above
+the macro's lower edge, where the partition's inputs cross the macro row on
+M5, and they are added after the clock tree, since in the floorplan they
+would change the placement. The top grid has rails,
 M5 and M6 straps outside the partitions, M7 straps over everything that join
 the partitions' M6, and an M8 and M9 mesh of 1.6 um straps at a 12.5 um
 pitch, which stands in for the core grid's bumps. For the static drop,

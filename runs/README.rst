@@ -1189,6 +1189,39 @@ routing. Area is the standard-cell area in the placed database.
      - drc and lvs pass
      - 54,528
      - 
+   * - E14
+     - khiva_oc
+     - 7ad83db on DT9, views of E13
+     - repair, routed again, finish
+     - -71.0 (extracted)
+     - -148
+     - -11.3 (FF)
+     - not reported
+     - 3 router markers
+     - 48,595
+     - 52.3%
+   * - S16
+     - khiva_oc
+     - 7ad83db on E14, views of E13
+     - signoff
+     - -60.3
+     - -113
+     - -11.3 (FF)
+     - 
+     - drc and lvs pass, 3 router markers
+     - 38,324
+     - 
+   * - FL7
+     - both
+     - S15 and S16
+     - flat timing, extracted
+     - -52.6 (SS, boundary); -62.2 (SS, top)
+     - not reported
+     - -11.3 (FF)
+     - 
+     - 
+     - 
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -1225,4 +1258,4 @@ The records below give the reports' own lines, the cause and the fix.
    x6_register_file_straps_and_top_crossing
    g26_register_file_straps_and_top_clocks
 
-Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E12 and E9, which E11 reproduced) are in ``images/``, made by ``make pictures``.
+Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E14 and E13) are in ``images/``, made by ``make pictures``.

@@ -118,4 +118,138 @@ The repair stage now holds the top's clock nets to M4 and M5 in its
 reroute, and gives a register clock pin more than 60 um from its driver
 and over 72 ps at SS a leaf buffer half way along (commit 7ad83db).
 
-@TOP_RESULTS@
+E14 ran the new repair stage on DT9 with E13's views (84 minutes). It
+buffered the three far clock sinks, and its repair ended at -62.3 ps of
+setup at SS and +13.8 ps of hold at FF, again at
+``u_wb_select/arrived[0]`` (E12: -80.3 and +13.8 ps). The clock nets' wire
+above M3 after the reroute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - M4
+     - M5
+     - M6
+     - M7
+   * - DT9 (detailed route)
+     - 4.5 mm
+     - 2.0 mm
+     - 0.7 mm
+     - 0.1 mm
+   * - E12 (reroute, clock nets free)
+     - 2.6 mm
+     - 1.2 mm
+     - 7.3 mm
+     - 2.4 mm
+   * - E14 (reroute, clock nets held to M4 and M5)
+     - 6.1 mm
+     - 2.8 mm
+     - 3.9 mm
+     - 1.0 mm
+
+The layer range halved the clock wire on M6 and M7 but did not remove it,
+so the global router does not hold clock nets to it strictly (the nets to
+the partitions' clock pins need M6 and M7 in any case). The reroute ended
+with 3 markers, again at ``u_uniform/u_sram0``'s pin edge on M2 and M4. The
+finish stage read -71.0 ps of setup at SS and -11.3 ps of hold at FF (E12:
+-78.3 and -12.3 ps). The worst setup path is still ``wb_valid[0]`` to
+``u_wb_select/arrived[0]``, and the worst hold the scan input of an
+exchange register (``u_exchange/input_data[257]``), so neither cause was
+removed by the layer range alone.
+
+S16 (``signoff run --record -j 8``, 75 minutes, on E14 with E13's views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S14 (E12)
+     - S16 (E14)
+   * - Setup at SS
+     - -66.7 ps, 2 endpoints
+     - -60.3 ps, 7 endpoints, same path
+   * - Hold at FF
+     - -12.3 ps, 3 endpoints
+     - -11.3 ps, 6 endpoints, scan inputs in ``u_exchange``
+   * - Clock slew at TT
+     - 67.7 ps at ``u_ldret_station1/out_valid``
+     - 29.2 ps (pass)
+   * - Port skew at SS
+     - 48.3 ps, mean arrival 0.541 ns
+     - 53.0 ps, mean arrival 0.550 ns (fail)
+   * - Slew pins over 0.32 ns
+     - 3 at SS
+     - 13 at SS, 2 at TT and FF
+   * - Router markers
+     - 2
+     - 3, on one net at ``u_uniform/u_sram0``
+   * - Static drop, VSS and VDD
+     - 1.57%, 1.22%
+     - 1.57%, 1.22%
+   * - Verdict
+     - ``SIGNOFF OPEN``, 24 passed
+     - ``SIGNOFF OPEN``, 24 passed; open routing, slack, clocks,
+       electrical, levels
+
+::
+
+   fail port_skew/func/SS/clk: 0.052986 ns (at most 0.05), u_issue/issue_pair[36]$_DFF_P_/CLK at 0.497, mean 0.55; 84 of 1220 port registers over
+   pass slew/func/TT: 29.174 ps (at most 60), u_bank_sched/g_entry[1].stored[150]$_DFF_P_/CLK; 0 of 3885 pins over
+   fail setup/func/SS: -0.060337 ns (at least 0), wb_valid[0] to u_wb_select/arrived[0]$_SDFF_PN0_/D; 7 of 10810 endpoints miss
+
+The leaf buffers fixed the clock slew. With the clock nets lower after the
+reroute the mean register arrival rose by 9 ps, and the early port
+registers of ``u_issue`` now sit 53.0 ps before it, so port skew fails
+where it passed by 1.7 ps before. The ``wb_valid[0]`` path needs a change
+of the clock tree at ``u_wb_select`` or of the path's placement, not of
+the repair stage: on DT9's clock wires its hold needs the six buffers that
+cost its setup. Scan shift (8 and 38 chains) and the four-state
+simulation pass on E13 and E14, and ``make handoff`` rebuilt the views.
+
+Flat timing (FL7)
+-----------------
+
+``make flat-timing`` on S15 and S16 (16 minutes) ends with
+"FLAT FAIL: 5 failures":
+
+::
+
+   FLAT FAIL: SS func setup partition slack -21.9 ps, u_part1/u_bank3/read_source[0]$_DFF_P_/QN to u_part1/u_collector/gen_operand[17].u_gate/u_icg/ENA
+   FLAT FAIL: SS func setup top slack -62.2 ps, wb_valid[0] to u_wb_select/arrived[0]$_SDFF_PN0_/D
+   FLAT FAIL: SS func setup boundary slack -52.6 ps, u_exchange/ret_entry[0]$_DFF_P_/QN to u_part3/u_operand_out/opd_data[59]$_DFF_P_/D
+   FLAT FAIL: FF func hold top slack -11.3 ps, u_exchange/input_keep[12]$_DFF_P_/QN to u_exchange/input_data[257]$_DFF_P_/SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - FL6 (S13, S14)
+     - FL7 (S15, S16)
+   * - Boundary setup
+     - -57.5 ps (``wr_*``)
+     - -52.6 ps (``xchg_ret_*``)
+   * - ``wr_*``, ``hold_*``, ``wb_*``, ``xchg_ret_*``
+     - -57.5, -40.6, -21.7, -20.3 ps
+     - +3.8, +9.8, -44.8, -52.6 ps
+   * - Top and partition setup
+     - -72.6, -5.6 ps
+     - -62.2, -21.9 ps
+   * - Flat register clock spread
+     - 99.4 ps (FF 71.1 ps)
+     - 102.9 ps (FF 67.8 ps)
+
+The write commands now pass, and the exchange return and write-back inputs
+took their place. ``make targets`` fails on the floorplan utilization
+(46.5%) and the flat clock spread as before, and passes the summed static
+drop (2.071% on VSS, 1.585% on VDD; FL6: 2.425% and 2.041%). ``make
+bus-plan`` regenerated the bus plan table from FL7 and E14 (BUS PLAN PASS).
+
+Not done
+--------
+
+The partition's clock nets were not held to lower layers in its reroute,
+and no repair ran after any reroute, so the slew pins and the setup lost in
+the reroutes at both levels stay. The top's clock tree at
+``u_wb_select`` was not changed. ``make signoff`` from a clean checkout was
+not run.

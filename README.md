@@ -10,51 +10,51 @@ the register file and carries the L1 load-return bus from south to north in
 two cycles. The design is a top level, `khiva_oc`, and four copies of one
 hardened partition, `khiva_part`, each serving four lanes.
 
-![khiva_part after detailed routing and repair (run E9): the register file macro row along the south edge with its bank channels, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
+![khiva_part after detailed routing and repair (run E13): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
 The design is **not signed off**. Both levels are routed and repaired: the
-partition with no router marker (E9, reproduced by E11), the top with two
-(E12). In the flat run across both levels with extracted parasitics, on the
-sign-off runs S13 and S14 (FL6), every setup check passes at FF; at SS
-setup misses by 57.5 ps on the write commands to the far west partition, by
-72.6 ps inside the top and by 5.6 ps inside a partition, and hold at FF
-misses by 12.3 ps inside the top. The partition's own sign-off run (S13)
-passes every check except setup (-32.8 ps at SS) and its 0.5% share of the
-static IR drop (0.854%). The top's run (S14) passes its 2.0% share of the
-drop (1.57%) and port skew, and ends `SIGNOFF OPEN`: it misses setup by
-66.7 ps at SS and hold by 12.3 ps at FF, the slew limit on 3 pins, the
-clock slew limit by 7.7 ps at one pin, and has two router markers. Every
-miss stands in `signoff/pending` with its figure and cause.
+partition with no router marker (E13), the top with three (E14). In the flat run across both levels
+with extracted parasitics, on the sign-off runs S15 and S16 (FL7), every
+setup check passes at FF; at SS setup misses by 52.6 ps on the exchange
+return to the far east partition, by 62.2 ps inside the top and by 21.9 ps
+inside a partition, and hold at FF misses by 11.3 ps inside the top.
+The partition's own sign-off run (S15) passes every check except setup
+(-29.3 ps at SS) and slew (12 pins), and its static drop is within its 0.5%
+share (0.499%). The top's run (S16) passes its 2.0% share of the drop
+(1.57%) and the clock slew limit, and ends `SIGNOFF OPEN`: it misses setup
+by 60.3 ps at SS, hold by 11.3 ps at FF, port skew by 3.0 ps, the slew
+limit on 13 pins, and has three router markers. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -57.5 ps across the boundary (write commands to `u_part0`), -72.6 ps in the top, -5.6 ps in a partition; setup at FF met; hold at FF -12.3 ps in the top (exchange entry register's scan input) | FL6, `make flat-timing` on S13 and S14 |
-| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -32.8 ps (SS, 68 endpoints), hold +4.9 ps (FF) | S13, f27019a on E11 (the database of E9) |
-| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -13.0 ps, +0.7 ps | E9, 5047b09 |
-| Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -55.2 ps, -3.1 ps; overflow 23 | G21, 127801b |
-| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -66.7 ps (SS, 2 endpoints); hold -12.3 ps (FF, 3 endpoints) | S14, 6f163d1 on E12 with E9's views |
-| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -78.3 ps, -12.3 ps | E12, 6f163d1 |
+| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -52.6 ps across the boundary (exchange return to `u_part3`), -62.2 ps in the top, -21.9 ps in a partition; setup at FF met; hold at FF -11.3 ps in the top (an exchange register's scan input) | FL7, `make flat-timing` on S15 and S16 |
+| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -29.3 ps (SS, 51 endpoints), hold +6.7 ps (FF) | S15, 7ad83db on E13 |
+| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -29.3 ps, +3.0 ps | E13, 7ad83db |
+| Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -52.6 ps, 0.0 ps; overflow 6 | G26, e30e199 |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -60.3 ps (SS, 7 endpoints); hold -11.3 ps (FF, 6 endpoints) | S16, 7ad83db on E14 with E13's views |
+| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -71.0 ps, -11.3 ps | E14, 7ad83db |
 | Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -283.0 ps, -41.0 ps; overflow 0 | GT9, 015b0c1 with G21's views |
-| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (S13); top port skew passes (48.3 ps at SS), clock slew 67.7 ps at one pin at TT (S14) | S13, S14 |
-| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (S13); top 3 pins over the slew limit at SS, none at TT or FF, worst 0.378 ns at an exchange return register (S14; S12: 57 pins) | S13, S14 |
-| A buffer or pad at every port | every port that switches | passes at both levels | S13, S14 |
-| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S13); top 2 markers, drc and lvs pass (E12, S14) | S13, S14 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.854% VSS, 0.817% VDD (S13); top 1.57% VSS, 1.22% VDD (S14); summed 2.425% VSS, 2.041% VDD | S13, S14, `make targets` |
-| Partition power, workload | estimate | 75.6 mW at TT | S13 |
-| Block power, workload | estimate | 327.7 mW at TT, each partition counted at its own 75.6 mW (S13) | S14 |
-| Partition register clock insertion | as low as the tree allows | 137.4 ps (register file read clocks) to 403.1 ps at SS; mean register arrival 344.7 ps (S8); 295.1 ps of latency in E9's views | E7, S8, E9 |
-| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S13 and S14 |
-| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S13 and S14 |
-| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S13 |
-| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S13 |
-| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S13 |
-| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S13 |
+| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (S15); top clock slew passes (29.2 ps at TT), port skew 53.0 ps at SS (S16; S14: 48.3 ps) | S15, S16 |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition 12 pins over the slew limit at SS, worst 0.358 ns on a result data branch that the repair stage's reroute lengthened (S15; S13: none); top 13 pins at SS and 2 at TT and FF, worst 0.459 ns at an exchange return register (S16; S14: 3) | S15, S16 |
+| A buffer or pad at every port | every port that switches | passes at both levels | S15, S16 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S15); top 3 markers on one net at a uniform memory's pin edge, drc and lvs pass (E14, S16) | S15, S16 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.499% VSS, 0.361% VDD (S15); top 1.57% VSS, 1.22% VDD (S16); summed 2.071% VSS, 1.585% VDD | S15, S16, `make targets` |
+| Partition power, workload | estimate | 75.6 mW at TT | S15 |
+| Block power, workload | estimate | 327.7 mW at TT, each partition counted at its own 75.6 mW (S15) | S16 |
+| Partition register clock insertion | as low as the tree allows | 137.4 ps (register file read clocks) to 403.1 ps at SS; mean register arrival 344.7 ps (S8); 295.5 ps of latency in E13's views | E7, S8, E13 |
+| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S15 and S16 |
+| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S15 and S16 |
+| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S15 |
+| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S15 |
+| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S15 |
+| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S15 |
 | Partition utilization at floorplan | 48% | 47.9% cells and macros as synthesized (135 x 117.72 um); 46.5% once the synthesis buffers are removed, which `make targets` fails against 48% +- 0.5 point | G21, `make targets` |
-| Partition outline | at most 16,000 um2 | 15,892 um2 | S13 (goals) |
-| SLVT share of cells | at most 28% | 10.3% partition, 4.9% top, 9.4% of both levels | `make targets` on E11 and E12 |
-| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S13 |
+| Partition outline | at most 16,000 um2 | 15,892 um2 | S15 (goals) |
+| SLVT share of cells | at most 28% | 10.4% partition, 4.9% top, 9.6% of both levels | `make targets` on E13 and E14 |
+| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S15 |
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
 
@@ -70,45 +70,57 @@ Closed: the specification, plan and design review; the reference model, the
 RTL of both levels and the bench (all twelve runs pass at both levels);
 sizing at five collector entries; constraints by level and mode; the flow of
 both levels to GDS with a repair stage on each routed database; a buffer at
-every port; hold and slew in the partition's sign-off run; the top's 2.0%
-share of the static drop and the summed drop of both levels; the top's port
-skew; the load-return output across the partitions on M7 (438 of its 513
-nets carry over 100 um of M7 in E12); at the partition, every sign-off check
-except slack and ir (S13); at the top, every check except slack, clocks,
-electrical, routing and levels (S14, `SIGNOFF OPEN`); the scan shift and
-four-state simulations of both final databases (8 and 38 chains, no unknown
-control output, E11 and E12); the hand-off views (`make handoff`, from E11
-and E12); the bus plan and pin table generated from the final databases and
-FL6; CI.
+every port; hold in the partition's sign-off run; the static drop at both
+levels, each within its share, and summed; the clock slew at both levels;
+the load-return output across the partitions on M7; at the partition, every
+sign-off check except slack and electrical (S15); at the top, every check
+except slack, clocks, electrical, routing and levels (S16, `SIGNOFF OPEN`);
+the scan shift and four-state simulations of both final databases (8 and 38
+chains, no unknown control output, E13 and E14); the hand-off views (`make
+handoff`, from E13 and E14); CI.
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
-- Setup on the write commands across the boundary (flat -57.5 ps at a
-  register file's write data pin in `u_part0`), where the command runs from
-  the centre to the far partition through seven of the partition's hold
-  buffers, and the flat clocks of both levels spread 99.4 ps at SS. The
-  partition's own worst setup (-32.8 ps, S13) is on the exchange return
-  from its input pins to the output registers.
-- Setup in the top (-66.7 ps at SS, S14) from the input `wb_valid[0]`
-  through six hold buffers, three from the stages before routing and three
-  from the repair stage, and hold at FF (-12.3 ps at the scan input of an
-  exchange entry register, where the reroute leaves the capturing clock
-  66 ps late). With a 15 ps hold margin instead of 30 ps (trial X8) the
-  same path read -76.3 ps and hold -10.2 ps.
-- Slew at the top (3 pins at SS, S14) at an exchange return data register
-  59 um from its last gate and at two repeaters.
-- The partition's static drop, 0.854% against its 0.5% share, worst on a
-  register file whose M4 rails meet one M5 strap pair (S13). Straps every
-  1.8 um over each register file, kept out of the lowest 8 um where the
-  partition's inputs cross the macro row, routed at global route with 6
-  overflow and read 0.44% in a static analysis (G25, X6); they are the next
-  build.
-- Clock slew at one load-return register (67.7 ps at TT against 60 ps) and
-  two router markers at a uniform memory's pin edge at the top (S14).
+- Setup across the boundary (flat -52.6 ps at SS on the exchange return
+  into `u_part3`, -44.8 ps on the write-back inputs into `u_part0`), on
+  clocks that spread 102.9 ps at SS across both levels (FL7). The write
+  commands, FL6's worst boundary group, now pass (+3.8 ps).
+- Setup in the partition (-29.3 ps at SS, S15), worst at a collector clock
+  gate's enable; the repair stage's estimate was -13.2 ps before it routed
+  the partition again.
+- Setup in the top (-60.3 ps at SS, S16) from the input `wb_valid[0]`
+  through six hold buffers, which the hold repair needs on the clock wires
+  of the top's detailed route (trial X10), and hold at FF (-11.3 ps at scan
+  inputs in the exchange). Holding the top's clock nets to M4 and M5 in the
+  repair stage's reroute halved their wire on M6 and M7 but changed neither
+  path much.
+- Port skew at the top, 53.0 ps at SS against 50 ps (S16; 48.3 ps in S14),
+  since the mean register clock arrival rose by 9 ps.
+- Slew: 12 pins at the partition on two result data branches that the
+  repair stage's reroute lengthened from 76 to 207 um (S15), and 13 pins at
+  SS and 2 at TT and FF at the top (S16). The repair stage repairs slew
+  before it routes the level again, so it does not see these.
+- Three router markers on one net at a uniform memory's pin edge at the top
+  (S16).
 - Partition utilization at floorplan (46.5% against 48% +- 0.5 point) and
   the flat clock spread (`make targets`).
 - Release 1.0: no `make signoff` from a clean checkout has been run, and
   nothing is signed off.
+
+Changes since S14 (records G26 to FL7 in
+`runs/g26_register_file_straps_and_top_clocks.rst`):
+
+- Each register file has M5 straps every 1.8 um over all but its lowest
+  8 um, added in a stage of their own after the partition's clock tree. The
+  partition's static drop fell from 0.854% to 0.499% on VSS and from 0.817%
+  to 0.361% on VDD (S13, S15), and its sign-off setup went from -32.8 to
+  -29.3 ps, while 12 slew pins appeared.
+- The repair stage gives a register clock pin more than 60 um from its
+  driver and over 72 ps of slew at SS a leaf buffer half way along. The
+  top's clock slew fell from 67.7 to 29.2 ps at TT (S14, S16).
+- The repair stage holds the top's clock nets to M4 and M5 in its reroute.
+  The top's setup went from -66.7 to -60.3 ps and hold from -12.3 to
+  -11.3 ps, while port skew rose from 48.3 to 53.0 ps.
 
 Changes since S12 (records X6 to FL6 in
 `runs/x6_register_file_straps_and_top_crossing.rst`):
