@@ -341,11 +341,15 @@ partition is routed. The top's repair stage (`make top-eco`), its finish and
 its sign-off use the views written from the routed partition. Each level has
 a repair stage on its routed database (`make part-eco`, `make top-eco`): it
 extracts the routed wires, replaces the slew repair chains on the register
-files' write mask pins by one buffer for every eight pins, repairs slew,
+files' write mask pins by one buffer for every eight pins, gives a distant
+register clock pin with a slow edge a leaf buffer of its own, repairs slew,
 load, setup and hold, legalizes only the new and resized cells, and routes
 the whole level again with the routing stages' settings, except that the
-global route weighs layer resistance for the most critical nets. Rerouting only the repaired nets was
-tried on the partition and did not serve (records E2 and E3 in `runs/`). The LEFs of the placed
+global route weighs layer resistance for the most critical nets and holds
+the top's clock nets to M4 and M5. Rerouting only the repaired nets was
+tried on the partition and at the top and did not serve (records E2, E3 and
+X9 in `runs/`). The partition's register file straps are a stage of their
+own between its clock tree and its global route. The LEFs of the placed
 and the routed partition must be identical, and the build stops if they are
 not.
 
