@@ -13,6 +13,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $out_dir/9_eco.routed.spef
 write_spef $spef
+# The repair estimates the nets that it changes from their placement. With
+# no estimate source set it gave them no wire at all (EST-0027 in E13 and
+# E14), so the hold repair at the top saw its buffers on zero-length nets and
+# inserted 6,054 of them. Clock wires are estimated on M5, as in the tree
+# stages. The extracted values are read over the estimates.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
@@ -33,6 +40,42 @@ record_slack $handle routed
 set routed [dict create]
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# incremental global route around the repair
+# Every net keeps the guide of the routing stage, and only the nets that the
+# repair changes get new ones. A full global route after the repair gave
+# every net a new guide, and the detailed route moved clock and data wires
+# that the repair had timed: E12 put 9.7 of 13.5 mm of the top's clock wire
+# on M6 and M7, and on E13 net6682 went from 76 to 207 um and over the slew
+# limit. The layer reserve and ranges are those of the routing stages. The
+# top's macros count as core cells while the router is set up, as in the
+# global route stage.
+if {![grt::have_routes]} {
+  utl::error FLW 93 "no global route in $::env(IN_DB)"
+}
+set top_layer [expr {$design eq "khiva_part" ? "M6" : "M7"}]
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-$top_layer 0.1
+proc show_macros_as_core {design} {
+  set shown {}
+  if {$design eq "khiva_oc"} {
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[$master getType] eq "BLOCK"} {
+          $master setType CORE
+          lappend shown $master
+        }
+      }
+    }
+  }
+  return $shown
+}
+set shown_as_core [show_macros_as_core $design]
+global_route -start_incremental -allow_congestion -congestion_iterations 5
+foreach master $shown_as_core {
+  $master setType BLOCK
 }
 
 # write mask trees
@@ -193,18 +236,74 @@ foreach net [$block getNets] {
 }
 utl::info FLW 87 "eco: $far_sinks slow clock sinks buffered"
 
+# late clock groups
+# The tree builder can leave a buffer far from the loads that it drives:
+# clkbuf_3_7_0_clk_regs stands 90 um west of 13 of its 15 leaf buffers,
+# which see up to 94 ps of wire delay at SS on DT9's wires, and the result
+# registers of u_wb_select behind them were clocked 86 ps after the mean of
+# the port registers. Loads over 60 ps of wire from their driver get a
+# buffer of their own at their centre.
+set group_bound 60.0
+set late_groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+  if {$driver_arrival eq "" || $driver_arrival eq "INF"} {
+    continue
+  }
+  set late_pins {}
+  set late_iterms {}
+  set sum_x 0
+  set sum_y 0
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival - $driver_arrival <= $group_bound} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend late_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend late_iterms $iterm
+    incr sum_x $x
+    incr sum_y $y
+    set worst [expr {max($worst, $arrival - $driver_arrival)}]
+  }
+  if {[llength $late_pins]} {
+    lappend late_groups [list [$net getName] $late_pins $late_iterms \
+      [expr {$sum_x / [llength $late_pins]}] [expr {$sum_y / [llength $late_pins]}] $worst]
+  }
+}
+set group_index 0
+foreach group $late_groups {
+  lassign $group net_name pins iterms x y worst
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pins] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name late_clock_buffer$group_index -net_name late_clock_net$group_index
+  [[lindex $iterms 0] getNet] setSigType CLOCK
+  puts $handle [format "late clock group on %s, %d loads up to %.1f ps of wire at ss, buffer at %.1f %.1f um" \
+    $net_name [llength $pins] $worst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr group_index
+}
+utl::info FLW 94 "eco: $group_index late clock groups buffered"
+
 # slew and load first, then setup and hold
-# the margins cover what routing every net again costs: in E2c the repair
-# estimated +1.3 ps setup and +9.0 ps hold, and the rerouted partition gave
-# -48.4 and +0.4 ps, with 20 pins over the slew limit at sign-off. The
-# partition views set no transition limit on their inputs, so a wire length
-# limit is what puts repeaters on the top's broadcast nets to the four
-# partitions (hold_load[0] ran 645 um with a 2 ns slew at its far end).
-# The top's reroute moves more: in E10 it doubled the wire on some exchange
-# nets (u_exchange/_5624_ from 14.5 to 31.0 fF, 232 to 495 ps) and took
-# 21.8 ps of hold from a path at FF, so the top repairs with wider margins.
+# The margins cover the step from guide to detailed wire. The partition
+# views set no transition limit on their inputs, so a wire length limit is
+# what puts repeaters on the top's broadcast nets to the four partitions
+# (hold_load[0] ran 645 um with a 2 ns slew at its far end). The top's
+# wider slew margin stays from the full reroutes (E10 doubled the wire on
+# u_exchange/_5624_); its hold margin of 30 ps went with them.
 set wire_margin [expr {$design eq "khiva_oc" ? 40 : 20}]
-set hold_margin [expr {$design eq "khiva_oc" ? 30 : 15}]
+set hold_margin 15
 repair_design -slew_margin $wire_margin -cap_margin $wire_margin -max_wire_length 200 -max_utilization 70
 repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
@@ -243,60 +342,23 @@ utl::info FLW 80 "eco: $added cells added, $resized resized, $removed removed"
 puts $handle "cells added $added, resized $resized, removed $removed"
 record_slack $handle repaired
 
-# every wire goes, and the design is routed again as in the routing stages
-# The router keeps no wire that lies off its new guides: with the repaired
-# nets alone unrouted and a full global route, the detailed route's first
-# pass reached 1,175,435 markers at half way (E2b), and the incremental
-# global route of those 1,093 nets was still in its rounds after 15 minutes
-# (E2a). The partition routed from scratch in 43 minutes with no marker (D3).
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set top_layer [expr {$design eq "khiva_part" ? "M6" : "M7"}]
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4-$top_layer 0.1
-# The top's clock nets are held to M4 and M5, where the routing stage had
-# put 6.6 of their 7.3 mm above M3 (DT9), so that the clock arrivals that
-# the repair above worked from stay as they were. Routed again with the
-# rest, 9.7 of 13.5 mm went up to M6 and M7 (E12): the hold slack at FF of
-# u_wb_select/arrived[0] went from 13.8 ps in the repair to 110.6 ps at
-# sign-off, six hold buffers too many for its setup, and that of
-# u_exchange/entry1[1]/SI fell to -12.3 ps.
-if {$design eq "khiva_oc"} {
-  set_routing_layers -signal M2-$top_layer -clock M4-M5
-} else {
-  set_routing_layers -signal M2-$top_layer
-}
-pin_access
-# The router weighs layer resistance for the worst tenth of the nets. Without
-# it the top's nets across the partition row climbed the channels on M3 and
-# ran along the north edge on M2 (net22025, 120 um of M3 and 61 um of M2, a
-# 667 ps slew at output17750/A). On the repaired top the global route
-# estimate went from -150.4 to -7.5 ps setup at SS and from -44.9 to +3.2 ps
-# hold at FF; on the partition it changed little (-54.5 and -55.5 ps).
-# the top's macros as core cells while the global router runs, as in the
-# global route stage, so that the load-return outputs keep their M7 crossing
-set shown_as_core {}
-if {$design eq "khiva_oc"} {
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[$master getType] eq "BLOCK"} {
-        $master setType CORE
-        lappend shown_as_core $master
-      }
-    }
-  }
-}
-global_route -congestion_iterations 20 -allow_congestion \
-  -resistance_aware -critical_nets_percentage 10 \
+# new guides for the changed nets
+set shown_as_core [show_macros_as_core $design]
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $out_dir/reports/9_eco.congestion.rpt
 foreach master $shown_as_core {
   $master setType BLOCK
 }
 
+# every wire goes and the detailed router follows the guides again
+# Kept wires beside the new cells cost the router about 0.75 GB for each
+# percent of its first pass (E3c), so no wire is kept.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_routing_layers -signal M2-$top_layer
 detailed_route -droute_end_iter 16 -verbose 1 \
   -output_drc $out_dir/reports/9_eco.drc.rpt
 
