@@ -43,21 +43,25 @@ foreach inst [$block getInsts] {
 }
 
 # incremental global route around the repair
-# Every net keeps the guide of the routing stage, and only the nets that the
-# repair changes get new ones. A full global route after the repair gave
-# every net a new guide, and the detailed route moved clock and data wires
-# that the repair had timed: E12 put 9.7 of 13.5 mm of the top's clock wire
-# on M6 and M7, and on E13 net6682 went from 76 to 207 um and over the slew
-# limit. The layer reserve and ranges are those of the routing stages. The
-# top's macros count as core cells while the router is set up, as in the
-# global route stage.
+# At the partition every net keeps the guide of the routing stage, and only
+# the nets that the repair changes get new ones. A full global route after
+# the repair gave every net a new guide, and the detailed route moved wires
+# that the repair had timed: on E13 net6682 went from 76 to 207 um and over
+# the slew limit. The top routes globally again after its repair, because
+# among its kept guides the detailed route did not converge (E16: 3,580
+# violations after its seventh pass, where a full global route had left 3
+# markers in E14). The layer reserve is that of the routing stages.
 if {![grt::have_routes]} {
   utl::error FLW 93 "no global route in $::env(IN_DB)"
 }
+set keep_guides [expr {$design eq "khiva_part"}]
 set top_layer [expr {$design eq "khiva_part" ? "M6" : "M7"}]
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-$top_layer 0.1
+# the top's macros count as core cells while the router is set up, as in
+# the global route stage, so that the load-return outputs keep their M7
+# crossing
 proc show_macros_as_core {design} {
   set shown {}
   if {$design eq "khiva_oc"} {
@@ -72,10 +76,8 @@ proc show_macros_as_core {design} {
   }
   return $shown
 }
-set shown_as_core [show_macros_as_core $design]
-global_route -start_incremental -allow_congestion -congestion_iterations 5
-foreach master $shown_as_core {
-  $master setType BLOCK
+if {$keep_guides} {
+  global_route -start_incremental -allow_congestion -congestion_iterations 5
 }
 
 # write mask trees
@@ -296,14 +298,16 @@ foreach group $late_groups {
 utl::info FLW 94 "eco: $group_index late clock groups buffered"
 
 # slew and load first, then setup and hold
-# The margins cover the step from guide to detailed wire. The partition
-# views set no transition limit on their inputs, so a wire length limit is
-# what puts repeaters on the top's broadcast nets to the four partitions
-# (hold_load[0] ran 645 um with a 2 ns slew at its far end). The top's
-# wider slew margin stays from the full reroutes (E10 doubled the wire on
-# u_exchange/_5624_); its hold margin of 30 ps went with them.
+# The margins cover the step from the repair's estimate to the detailed
+# wire. The partition views set no transition limit on their inputs, so a
+# wire length limit is what puts repeaters on the top's broadcast nets to
+# the four partitions (hold_load[0] ran 645 um with a 2 ns slew at its far
+# end). The top's full reroute moves more: in E10 it doubled the wire on
+# some exchange nets (u_exchange/_5624_ from 14.5 to 31.0 fF, 232 to
+# 495 ps) and took 21.8 ps of hold from a path at FF, so the top repairs
+# with wider margins.
 set wire_margin [expr {$design eq "khiva_oc" ? 40 : 20}]
-set hold_margin 15
+set hold_margin [expr {$keep_guides ? 15 : 30}]
 repair_design -slew_margin $wire_margin -cap_margin $wire_margin -max_wire_length 200 -max_utilization 70
 repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
@@ -342,23 +346,43 @@ utl::info FLW 80 "eco: $added cells added, $resized resized, $removed removed"
 puts $handle "cells added $added, resized $resized, removed $removed"
 record_slack $handle repaired
 
-# new guides for the changed nets
-set shown_as_core [show_macros_as_core $design]
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $out_dir/reports/9_eco.congestion.rpt
-foreach master $shown_as_core {
-  $master setType BLOCK
-}
-
-# every wire goes and the detailed router follows the guides again
-# Kept wires beside the new cells cost the router about 0.75 GB for each
-# percent of its first pass (E3c), so no wire is kept.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# new guides for the changed nets, or for every net at the top
+if {$keep_guides} {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $out_dir/reports/9_eco.congestion.rpt
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_routing_layers -signal M2-$top_layer
+} else {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  # The top's clock nets are held to M4 and M5, where the routing stage had
+  # put 6.6 of their 7.3 mm above M3 (DT9), so that the clock arrivals that
+  # the repair worked from stay close to those after the reroute; left free,
+  # 9.7 of 13.5 mm went up to M6 and M7 (E12).
+  set_routing_layers -signal M2-$top_layer -clock M4-M5
+  pin_access
+  # The router weighs layer resistance for the worst tenth of the nets.
+  # Without it the top's nets across the partition row climbed the channels
+  # on M3 and ran along the north edge on M2 (net22025, 120 um of M3 and
+  # 61 um of M2, a 667 ps slew at output17750/A).
+  set shown_as_core [show_macros_as_core $design]
+  global_route -congestion_iterations 20 -allow_congestion \
+    -resistance_aware -critical_nets_percentage 10 \
+    -congestion_report_file $out_dir/reports/9_eco.congestion.rpt
+  foreach master $shown_as_core {
+    $master setType BLOCK
   }
 }
-set_routing_layers -signal M2-$top_layer
+
+# Kept wires beside the new cells cost the detailed router about 0.75 GB
+# for each percent of its first pass (E3c), so no wire is kept.
 detailed_route -droute_end_iter 16 -verbose 1 \
   -output_drc $out_dir/reports/9_eco.drc.rpt
 
