@@ -241,13 +241,13 @@ views leave the driving cell out.
 Flat slack
 ----------
 
-The flat run on S15 and S16 (FL7) times the final netlists and extracted
+The flat run on S17 and S18 (FL8) times the final netlists and extracted
 parasitics of both levels in one session a corner and mode, with propagated
-clocks and each partition's parasitics read into its instance. S15 is the
-partition's sign-off run on E13, the first database with the register file
-straps. S16 is the top's sign-off run on its repaired database of E14
-(route DT9), whose global routes cross the partitions on M7. E14 has a port
-buffer on every port. Those of the ``opd_`` and ``wb_`` ports over the
+clocks and each partition's parasitics read into its instance. S17 is the
+partition's sign-off run on E15, with the register file straps. S18 is the
+top's sign-off run on its repaired database of E17 (route DT9), whose
+global routes cross the partitions on M7. E17 has a port buffer on every
+port. Those of the ``opd_`` and ``wb_`` ports over the
 partitions sit in the 5 um strip between the partitions and the north
 edge, and those of the ``ldret_out_`` ports just south of the partitions.
 The figures below are from the ``func`` mode, and the design does not yet
@@ -266,90 +266,85 @@ have typical-only timing models.
      - FF hold (ps)
    * - ``rd_*``
      - top to partition
-     - +165.6
-     - +226.2
-     - +511.9
-     - +79.5
+     - +161.8
+     - +231.1
+     - +539.9
+     - +75.8
    * - ``disp_*``
      - top to partition
-     - -3.8
-     - +142.9
-     - +401.2
-     - +56.3
+     - -53.9
+     - +161.5
+     - +352.3
+     - +65.0
    * - ``wr_*``
      - top to partition
-     - +3.8
-     - +190.8
-     - +355.0
-     - +89.4
+     - +4.5
+     - +210.8
+     - +366.9
+     - +90.7
    * - ``hold_*``
      - top to partition
-     - +9.8
-     - +186.7
-     - +347.5
-     - +100.1
+     - +8.1
+     - +221.0
+     - +379.0
+     - +100.8
    * - ``rst_n``
      - top to partition
-     - +246.6
-     - +205.9
-     - +549.6
-     - +72.0
+     - +278.7
+     - +212.2
+     - +579.1
+     - +76.3
    * - ``uni_*``
      - top to partition
-     - +55.3
-     - +187.4
-     - +306.0
-     - +90.9
+     - +58.8
+     - +212.1
+     - +326.2
+     - +104.1
    * - ``xchg_ret_*``
      - top to partition
-     - -52.6
-     - +156.4
-     - +254.5
-     - +54.7
+     - -34.2
+     - +158.5
+     - +274.0
+     - +51.5
    * - ``xchg_out_data``
      - partition to top
-     - +21.2
-     - +148.3
-     - +258.6
-     - +77.4
+     - +4.1
+     - +149.7
+     - +285.5
+     - +81.9
    * - ``opd_data``
      - partition to top port
-     - +221.5
-     - +96.5
-     - +422.6
-     - +39.2
+     - +209.6
+     - +98.3
+     - +432.4
+     - +39.9
    * - ``wb_*``
      - top port to partition
-     - -44.8
-     - +60.7
-     - +174.7
-     - +16.0
+     - -51.8
+     - +53.7
+     - +167.7
+     - +12.8
 
 The run reports no slack per group for ``scan_*``. Its worst boundary setup
-in the ``shift`` mode is +6,939.6 ps at SS and +7,130.2 ps at FF, from
+in the ``shift`` mode is +6,911.9 ps at SS and +7,116.3 ps at FF, from
 ``u_part2`` to ``scan_out[26]`` and from ``u_part0`` to ``scan_out[8]``.
 Its worst boundary hold in either mode is on the ``wb_data`` paths above,
-so the scan ports' hold slack is at least +60.7 ps at SS and +16.0 ps at
+so the scan ports' hold slack is at least +53.7 ps at SS and +12.8 ps at
 FF.
 
-The run ends with "FLAT FAIL: 5 failures". Three are setup failures at SS in
-the ``func`` mode, and the other two are the same hold failure at FF,
-reported once in each mode. Three port groups miss setup at SS and none
-misses at FF. The worst is ``xchg_ret_*`` at -52.6 ps, from
-``u_exchange/ret_entry[0]`` to ``u_part3/u_operand_out/opd_data[59]``, then
-``wb_*`` at -44.8 ps into a write-back clock gate's enable in ``u_part0``
-and ``disp_*`` at -3.8 ps, on clocks that spread 103.0 ps at SS across both
-levels. The write commands (``wr_*``), FL6's worst group at -57.5 ps, now
-pass with +3.8 ps. The other two setup failures lie within one level. The
-top misses by -62.2 ps from the input ``wb_valid[0]`` to
-``u_wb_select/arrived[0]``, through six hold buffers, and ``u_part1`` by
--21.9 ps from ``u_bank3/read_source[0]`` to the enable of the clock gate of
-``u_collector/gen_operand[17]``.
+The run ends with "FLAT FAIL: 2 failures", both setup failures at SS in the
+``func`` mode. Three port groups miss setup at SS and none misses at FF.
+The worst is ``disp_*`` at -53.9 ps, from ``u_bank_sched/disp_entry[1]``
+to ``u_part3/u_xbar/arrival_hit[0][6]`` (FL7: -3.8 ps), which the top's own
+sign-off run reads at -0.0 ps on the partition's views, then ``wb_*`` at
+-51.8 ps into a write-back clock gate's enable in ``u_part0`` and
+``xchg_ret_*`` at -34.2 ps. The other setup failure lies within
+``u_part1``, -12.4 ps from ``u_bank1/read_exchange`` to a collector data
+register, through the exchange return select. The top's own paths pass
+with +18.1 ps (FL7: -62.2 ps).
 
-The hold failure is in the top, from ``u_exchange/input_keep[12]`` to the
-scan input of ``u_exchange/input_data[257]``, with -11.3 ps at FF in the
-``func`` and ``shift`` modes, as in S16. Every other hold check passes. The
-worst hold slack at FF in the ``func`` mode is +8.3 ps in a partition and
-+16.0 ps across the boundary. The run reports 66 pins over their slew limit
-at SS and 43 at FF, which it does not judge, and its ``check_setup`` report
-has no line in any corner and mode.
+Every hold check passes. The worst hold slack at FF in the ``func`` mode is
++11.7 ps in a partition, +10.4 ps in the top and +12.8 ps across the
+boundary. The run reports 9 pins over their slew limit at SS and none at
+FF, which it does not judge, and its ``check_setup`` report has no line in
+any corner and mode.

@@ -219,22 +219,22 @@ during its own reset.
      - FF setup (ps)
      - FF hold (ps)
    * - ``ldret_in_*`` to station 1
-     - +54.5
-     - +25.8
-     - +275.5
-     - +7.7
+     - +77.1
+     - +26.0
+     - +271.9
+     - +10.4
    * - station 1 to station 2
-     - +200.0
-     - +39.2
-     - +497.7
-     - +13.7
+     - +226.6
+     - +58.4
+     - +507.9
+     - +24.1
    * - station 2 to ``ldret_out_*``
-     - +335.3
-     - +82.9
-     - +401.2
-     - +35.4
+     - +330.2
+     - +84.7
+     - +416.2
+     - +37.3
 
-The slacks are from the flat run on S15 and S16 (FL7), against the 400 ps
+The slacks are from the flat run on S17 and S18 (FL8), against the 400 ps
 budgets above. The output buffers stand just south of the partitions,
 straight below their ports, and most of the output nets cross the
 partitions on M7. The others, at the partitions' outer edges, take the
@@ -265,7 +265,7 @@ are typical-only.
 Each register file has M5 straps of its own every 1.8 um, joined to its M4
 rails and to the partition's M6 straps, except over its lowest 8 um, where
 the partition's inputs cross the macro row. The partition's static drop is
-0.499% on VSS and 0.361% on VDD against its 0.5% share (S15; 0.854% in S13
+0.488% on VSS and 0.362% on VDD against its 0.5% share (S17; 0.854% in S13
 without the straps). The top's is 1.57% on VSS and 1.22% on VDD against its
 2.0% share (S16), worst at the supply points of ``u_part2`` and
 ``u_part3``. The summed drop is 2.071% on VSS and 1.585% on VDD, within the 2.5% limit (``make
@@ -337,21 +337,20 @@ Hand-off views
 Status and limits
 -----------------
 
-The design is not signed off. The partition's sign-off run S15 leaves
-setup and slew at 12 pins open, and the top's S16 leaves setup, hold, port
-skew, slew at 13 pins and three router markers open. The flat run on S15
-and S16 (FL7) meets setup at FF, misses hold at FF by 11.3 ps inside the
-top, and misses setup at SS by 52.6 ps across the partition boundary (the
-exchange return to ``u_part3``), 62.2 ps inside the top and 21.9 ps inside
-a partition. The misses still pending are listed, each with its figure and
-cause, under Status in the Khiva-OC README.
+The design is not signed off. The partition's sign-off run S17 leaves
+setup open, and the top's S18 leaves setup, port skew, slew at 9 pins and
+three router markers open. The flat run on S17 and S18 (FL8) meets hold at
+SS and FF and setup at FF, and misses setup at SS by 53.9 ps across the
+partition boundary (a dispatch command to ``u_part3``) and by 12.4 ps
+inside a partition. The misses still pending are listed, each with its
+figure and cause, under Status in the Khiva-OC README.
 
 The following were not checked:
 
 - the block's static drop with the partitions' current (see Power)
 - the static drop with the core's own feed points on the M9 straps
 - the SRAMs' internals, which have neither layout nor a slow or fast timing view
-- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S16) and 36 of the partition's 168 (S15)
+- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S18) and 36 of the partition's 168 (S17)
 - antennas, for which the kit has no rules
 - timing through the clock gates in the ``shift`` mode, because with ``scan_en`` high OpenSTA passes no rising edge through the kit's clock-gate view, so a plain session reports the gated registers as unconstrained
 - test patterns and fault coverage, since no patterns were generated

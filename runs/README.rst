@@ -1222,6 +1222,116 @@ routing. Area is the standard-cell area in the placed database.
      - 
      - 
      - 
+   * - X11
+     - both
+     - 7ad83db's repair stage with placement estimates for changed nets, on DT9 (views of E13) and D4, scratch folder, 4 threads
+     - repair only (trial)
+     - -80.0 top, +21.2 partition (estimate)
+     - -248 top, 0 partition
+     - +17.6 top, +15.0 partition (FF, estimate)
+     - 
+     - not run
+     - 
+     - 
+   * - X12
+     - khiva_oc
+     - 0f4bb10's repair stage on DT9, views of E13, scratch folder, 4 threads
+     - repair and incremental global route (trial)
+     - -80.0 (estimate)
+     - -243
+     - +15.0 (FF, estimate)
+     - not reported
+     - not run
+     - 
+     - 
+   * - E15a
+     - khiva_part
+     - 0f4bb10's stage before its final form, on D4
+     - stopped with a segmentation fault in pin access at the end of the incremental global route
+     - +21.2 (estimate)
+     - 0
+     - +15.0 (FF, estimate)
+     - 
+     - 
+     - 
+     - 
+   * - E15b
+     - khiva_part
+     - as E15a without pin access, on D4
+     - stopped in its first detailed routing pass, when the stage file changed
+     - +21.2 (estimate)
+     - 0
+     - +15.0 (FF, estimate)
+     - 
+     - 
+     - 
+     - 
+   * - E15
+     - khiva_part
+     - 0f4bb10 on D4
+     - repair, kept guides, detailed route, finish, views, GDS
+     - -20.8 (extracted)
+     - -450
+     - +9.7 (FF)
+     - not reported
+     - 0 markers
+     - 54,470
+     - 61.9%
+   * - S17
+     - khiva_part
+     - 0f4bb10 on E15
+     - signoff
+     - -33.8
+     - -733
+     - +11.7
+     - 
+     - drc and lvs pass
+     - 54,470
+     - 
+   * - E16
+     - khiva_oc
+     - 0f4bb10 on DT9, views of E15
+     - stopped in detailed route after seven passes (3,580 violations, not converging)
+     - -82.1 (estimate)
+     - -271
+     - +15.0 (FF, estimate)
+     - not reported
+     - 3,580 violations at the seventh pass
+     - 
+     - 
+   * - E17
+     - khiva_oc
+     - e2136c5 on DT9, views of E15, stage commands run outside make
+     - repair, routed again, finish, GDS
+     - -26.3 (extracted)
+     - -79
+     - +6.9 (FF)
+     - not reported
+     - 3 router markers
+     - 48,131
+     - 52.3%
+   * - S18
+     - khiva_oc
+     - e2136c5 on E17, views of E15
+     - signoff
+     - -14.0
+     - -39
+     - +1.5 (FF)
+     - 
+     - drc passes, 3 router markers
+     - 
+     - 
+   * - FL8
+     - both
+     - S17 and S18
+     - flat timing, extracted
+     - -53.9 (SS, boundary); +18.1 (SS, top); -12.4 (SS, partition)
+     - not reported
+     - +10.4 (FF)
+     - 
+     - 
+     - 
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -1257,5 +1367,6 @@ The records below give the reports' own lines, the cause and the fix.
    e9_mask_trees_and_centre_straps
    x6_register_file_straps_and_top_crossing
    g26_register_file_straps_and_top_clocks
+   e15_repair_estimates_and_kept_guides
 
-Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E14 and E13) are in ``images/``, made by ``make pictures``.
+Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E17 and E15) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.

@@ -10,51 +10,51 @@ the register file and carries the L1 load-return bus from south to north in
 two cycles. The design is a top level, `khiva_oc`, and four copies of one
 hardened partition, `khiva_part`, each serving four lanes.
 
-![khiva_part after detailed routing and repair (run E13): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
+![khiva_part after detailed routing and repair (run E15): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
 The design is **not signed off**. Both levels are routed and repaired: the
-partition with no router marker (E13), the top with three (E14). In the flat run across both levels
-with extracted parasitics, on the sign-off runs S15 and S16 (FL7), every
-setup check passes at FF; at SS setup misses by 52.6 ps on the exchange
-return to the far east partition, by 62.2 ps inside the top and by 21.9 ps
-inside a partition, and hold at FF misses by 11.3 ps inside the top.
-The partition's own sign-off run (S15) passes every check except setup
-(-29.3 ps at SS) and slew (12 pins), and its static drop is within its 0.5%
-share (0.499%). The top's run (S16) passes its 2.0% share of the drop
-(1.57%) and the clock slew limit, and ends `SIGNOFF OPEN`: it misses setup
-by 60.3 ps at SS, hold by 11.3 ps at FF, port skew by 3.0 ps, the slew
-limit on 13 pins, and has three router markers. Every miss stands in
+partition with no router marker (E15), the top with three (E17). In the flat
+run across both levels with extracted parasitics, on the sign-off runs S17
+and S18 (FL8), every hold check passes at SS and FF, every setup check
+passes at FF and the top's own paths pass at SS; at SS setup misses by
+53.9 ps on a dispatch command to the far east partition and by 12.4 ps
+inside a partition. The partition's own sign-off run (S17) passes every
+check except setup (-33.8 ps at SS), and its static drop is within its 0.5%
+share (0.488%). The top's run (S18) passes hold at every corner, the clock
+slew limit and DRC, and ends `SIGNOFF OPEN`: it misses setup by 14.0 ps at
+SS on the write-back valid inputs, port skew by 0.3 ps, the slew limit on 8
+pins at SS and 1 at TT, and has three router markers. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -52.6 ps across the boundary (exchange return to `u_part3`), -62.2 ps in the top, -21.9 ps in a partition; setup at FF met; hold at FF -11.3 ps in the top (an exchange register's scan input) | FL7, `make flat-timing` on S15 and S16 |
-| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -29.3 ps (SS, 51 endpoints), hold +6.7 ps (FF) | S15, 7ad83db on E13 |
-| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -29.3 ps, +3.0 ps | E13, 7ad83db |
+| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -53.9 ps across the boundary (a dispatch command to `u_part3`), +18.1 ps in the top, -12.4 ps in a partition; setup at FF met; hold met at SS and FF (+10.4 ps at FF) | FL8, `make flat-timing` on S17 and S18 |
+| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -33.8 ps (SS, 72 endpoints), output setup -2.7 ps (SS, 2 endpoints), hold +11.7 ps (FF) | S17, 0f4bb10 on E15 |
+| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -20.8 ps, +9.7 ps | E15, 0f4bb10 |
 | Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -52.6 ps, 0.0 ps; overflow 6 | G26, e30e199 |
-| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -60.3 ps (SS, 7 endpoints); hold -11.3 ps (FF, 6 endpoints) | S16, 7ad83db on E14 with E13's views |
-| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -71.0 ps, -11.3 ps | E14, 7ad83db |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -14.0 ps (SS, 4 endpoints, three of them the write-back valid inputs to `u_part0` and `u_part3`); hold met at every corner | S18, e2136c5 on E17 with E15's views |
+| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -26.3 ps, +6.9 ps | E17, e2136c5 |
 | Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -283.0 ps, -41.0 ps; overflow 0 | GT9, 015b0c1 with G21's views |
-| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (S15); top clock slew passes (29.2 ps at TT), port skew 53.0 ps at SS (S16; S14: 48.3 ps) | S15, S16 |
-| Slew and capacitance | 0.32 ns, Liberty limits | partition 12 pins over the slew limit at SS, worst 0.358 ns on a result data branch that the repair stage's reroute lengthened (S15; S13: none); top 13 pins at SS and 2 at TT and FF, worst 0.459 ns at an exchange return register (S16; S14: 3) | S15, S16 |
-| A buffer or pad at every port | every port that switches | passes at both levels | S15, S16 |
-| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S15); top 3 markers on one net at a uniform memory's pin edge, drc and lvs pass (E14, S16) | S15, S16 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.499% VSS, 0.361% VDD (S15); top 1.57% VSS, 1.22% VDD (S16); summed 2.071% VSS, 1.585% VDD | S15, S16, `make targets` |
-| Partition power, workload | estimate | 75.6 mW at TT | S15 |
-| Block power, workload | estimate | 327.7 mW at TT, each partition counted at its own 75.6 mW (S15) | S16 |
-| Partition register clock insertion | as low as the tree allows | 137.4 ps (register file read clocks) to 403.1 ps at SS; mean register arrival 344.7 ps (S8); 295.5 ps of latency in E13's views | E7, S8, E13 |
-| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S15 and S16 |
-| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S15 and S16 |
-| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S15 |
-| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S15 |
-| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S15 |
-| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S15 |
+| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (26.3 ps, S17); top clock slew passes, port skew 50.3 ps at SS (S18; S16: 53.0 ps) | S17, S18 |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (worst 0.295 ns, S17; S15: 12 pins over); top 8 pins at SS and 1 at TT, worst 0.377 ns at an exchange return register (S18; S16: 13 and 2) | S17, S18 |
+| A buffer or pad at every port | every port that switches | passes at both levels | S17, S18 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S17); top 3 markers, two at a uniform memory's pin edge and one beside the exchange, drc and lvs pass (E17, S18) | S17, S18 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.488% VSS, 0.362% VDD (S17); top 1.572% VSS, 1.224% VDD (S18); summed 2.060% VSS, 1.586% VDD | S17, S18, `make targets` |
+| Partition power, workload | estimate | 75.7 mW at TT | S17 |
+| Block power, workload | estimate | 327.8 mW at TT, each partition counted at its own 75.7 mW (S17) | S18 |
+| Partition register clock insertion | as low as the tree allows | 137.4 ps (register file read clocks) to 403.1 ps at SS; mean register arrival 344.7 ps (S8); 295.7 ps of latency in E15's views | E7, S8, E15 |
+| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S17 and S18 |
+| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S17 and S18 |
+| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S17 |
+| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S17 |
+| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S17 |
+| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S17 |
 | Partition utilization at floorplan | 48% | 47.9% cells and macros as synthesized (135 x 117.72 um); 46.5% once the synthesis buffers are removed, which `make targets` fails against 48% +- 0.5 point | G21, `make targets` |
-| Partition outline | at most 16,000 um2 | 15,892 um2 | S15 (goals) |
-| SLVT share of cells | at most 28% | 10.4% partition, 4.9% top, 9.6% of both levels | `make targets` on E13 and E14 |
-| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S15 |
+| Partition outline | at most 16,000 um2 | 15,892 um2 | S17 (goals) |
+| SLVT share of cells | at most 28% | 10.4% partition, 4.0% top, 9.4% of both levels | `make targets` on E15 and E17 |
+| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S17 |
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
 
@@ -70,42 +70,55 @@ Closed: the specification, plan and design review; the reference model, the
 RTL of both levels and the bench (all twelve runs pass at both levels);
 sizing at five collector entries; constraints by level and mode; the flow of
 both levels to GDS with a repair stage on each routed database; a buffer at
-every port; hold in the partition's sign-off run; the static drop at both
-levels, each within its share, and summed; the clock slew at both levels;
-the load-return output across the partitions on M7; at the partition, every
-sign-off check except slack and electrical (S15); at the top, every check
-except slack, clocks, electrical, routing and levels (S16, `SIGNOFF OPEN`);
-the scan shift and four-state simulations of both final databases (8 and 38
-chains, no unknown control output, E13 and E14); the hand-off views (`make
-handoff`, from E13 and E14); CI.
+every port; hold in both levels' sign-off runs and in the flat run; slew at
+the partition; the static drop at both levels, each within its share, and
+summed; the clock slew at both levels; the load-return output across the
+partitions on M7; at the partition, every sign-off check except slack
+(S17); at the top, every check except slack, clocks, electrical, routing and
+levels (S18, `SIGNOFF OPEN`); the scan shift and four-state simulations of
+both final databases (8 and 38 chains, no unknown control output, E15 and
+E17); CI.
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
-- Setup across the boundary (flat -52.6 ps at SS on the exchange return
-  into `u_part3`, -44.8 ps on the write-back inputs into `u_part0`), on
-  clocks that spread 102.9 ps at SS across both levels (FL7). The write
-  commands, FL6's worst boundary group, now pass (+3.8 ps).
-- Setup in the partition (-29.3 ps at SS, S15), worst at a collector clock
-  gate's enable; the repair stage's estimate was -13.2 ps before it routed
-  the partition again.
-- Setup in the top (-60.3 ps at SS, S16) from the input `wb_valid[0]`
-  through six hold buffers, which the hold repair needs on the clock wires
-  of the top's detailed route (trial X10), and hold at FF (-11.3 ps at scan
-  inputs in the exchange). Holding the top's clock nets to M4 and M5 in the
-  repair stage's reroute halved their wire on M6 and M7 but changed neither
-  path much.
-- Port skew at the top, 53.0 ps at SS against 50 ps (S16; 48.3 ps in S14),
-  since the mean register clock arrival rose by 9 ps.
-- Slew: 12 pins at the partition on two result data branches that the
-  repair stage's reroute lengthened from 76 to 207 um (S15), and 13 pins at
-  SS and 2 at TT and FF at the top (S16). The repair stage repairs slew
-  before it routes the level again, so it does not see these.
-- Three router markers on one net at a uniform memory's pin edge at the top
-  (S16).
+- Setup across the boundary in the flat run: -53.9 ps at SS on a dispatch
+  command into `u_part3`, which the top's own run reads at -0.0 ps on the
+  partition's views, -51.8 ps on the write-back inputs and -34.2 ps on the
+  exchange return (FL8).
+- Setup in the partition (-33.8 ps at SS, S17), worst on the exchange return
+  select, which runs across the crossbar through a chain of three repeaters;
+  the repair stage's estimate was +21.2 ps.
+- Setup in the top (-14.0 ps at SS, S18) from the write-back valid inputs to
+  the far partitions' pins: each input feeds all four partitions along the
+  strip above them, and the partition gates a clock with it.
+- Port skew at the top, 50.3 ps at SS against 50 ps (S18), set by the issue
+  stage's registers, which are clocked early at SS.
+- Slew at the top: 8 pins at SS and 1 at TT (S18).
+- Three router markers at the top, two at a uniform memory's pin edge and
+  one beside the exchange (E17, S18).
 - Partition utilization at floorplan (46.5% against 48% +- 0.5 point) and
   the flat clock spread (`make targets`).
 - Release 1.0: no `make signoff` from a clean checkout has been run, and
-  nothing is signed off.
+  nothing is signed off. The hand-off views in the build folder are still
+  those of E13 and E14, since `make handoff` was not run on E15 and E17.
+
+Changes since S16 (records X11 to FL8 in
+`runs/e15_repair_estimates_and_kept_guides.rst`):
+
+- The repair stage estimates the nets that it changes from placement, with
+  clock wires on M5, where before it timed them with no wire at all. On
+  the top's `wb_valid[0]` path its hold repair put two buffers in place of
+  six.
+- The partition's repair stage keeps the routing stage's guides and gives
+  new ones only to the nets it changes. Its slew pins went from 12 to none
+  and its hold from +6.7 to +11.7 ps (S15, S17), while its setup went from
+  -29.3 to -33.8 ps on a different path.
+- The top's repair stage buffers clock loads that lie more than 60 ps of
+  wire from their driver at SS (13 leaf buffers of one net on DT9). With it
+  and the estimates the top's setup went from -60.3 to -14.0 ps, its hold
+  from -11.3 ps to met, its port skew from 53.0 to 50.3 ps and its slew
+  pins at SS from 13 to 8 (S16, S18). Kept guides at the top did not route
+  (E16), so the top still routes globally again after its repair.
 
 Changes since S14 (records G26 to FL7 in
 `runs/g26_register_file_straps_and_top_clocks.rst`):
@@ -340,15 +353,17 @@ the partition's clock tree stage, so that the top is built while the
 partition is routed. The top's repair stage (`make top-eco`), its finish and
 its sign-off use the views written from the routed partition. Each level has
 a repair stage on its routed database (`make part-eco`, `make top-eco`): it
-extracts the routed wires, replaces the slew repair chains on the register
-files' write mask pins by one buffer for every eight pins, gives a distant
-register clock pin with a slow edge a leaf buffer of its own, repairs slew,
-load, setup and hold, legalizes only the new and resized cells, and routes
-the whole level again with the routing stages' settings, except that the
-global route weighs layer resistance for the most critical nets and holds
-the top's clock nets to M4 and M5. Rerouting only the repaired nets was
-tried on the partition and at the top and did not serve (records E2, E3 and
-X9 in `runs/`). The partition's register file straps are a stage of their
+extracts the routed wires and estimates from placement the nets that it
+changes, replaces the slew repair chains on the register files' write mask
+pins by one buffer for every eight pins, gives a distant register clock pin
+with a slow edge a leaf buffer of its own and a group of clock loads far
+from their driver a buffer at their centre, repairs slew, load, setup and
+hold, and legalizes only the new and resized cells. The partition then
+keeps the routing stage's guides and gives new ones only to the nets that
+changed; the top is routed globally again, with layer resistance weighed
+for the most critical nets and its clock nets held to M4 and M5, since its
+detailed route among kept guides did not converge (E16). Every wire is
+routed again in detail (records E2, E3, X9 and E15 in `runs/`). The partition's register file straps are a stage of their
 own between its clock tree and its global route. The LEFs of the placed
 and the routed partition must be identical, and the build stops if they are
 not.
