@@ -254,8 +254,8 @@ stand, has two M6 straps of its own, joined to its rails by short M5 straps
 between the groups of north pins. Each partition has an M7 strap of each
 net within 1 um of its centre line.
 
-Sign-off run S16 estimates 327.7 mW at TT (0.7 V) on the bench's workload
-of 2,025 ns, counting each partition at the 75.6 mW of its own run S15. Of
+Sign-off run S18 estimates 327.8 mW at TT (0.7 V) on the bench's workload
+of 2,025 ns, counting each partition at the 75.7 mW of its own run S17. Of
 the partition's figure, 56.5 mW is in the eight register files as their
 typical-only Liberty gives it, 3.9 mW in the clock network and 1.2 mW is
 leakage (S11, on the database of E9, before the register file straps). The
@@ -266,10 +266,10 @@ Each register file has M5 straps of its own every 1.8 um, joined to its M4
 rails and to the partition's M6 straps, except over its lowest 8 um, where
 the partition's inputs cross the macro row. The partition's static drop is
 0.488% on VSS and 0.362% on VDD against its 0.5% share (S17; 0.854% in S13
-without the straps). The top's is 1.57% on VSS and 1.22% on VDD against its
-2.0% share (S16), worst at the supply points of ``u_part2`` and
-``u_part3``. The summed drop is 2.071% on VSS and 1.585% on VDD, within the 2.5% limit (``make
-targets``).
+without the straps). The top's is 1.572% on VSS and 1.224% on VDD against its
+2.0% share (S18), worst at the supply points of ``u_part2`` and
+``u_part3``. The summed drop is 2.060% on VSS and 1.586% on VDD, within the
+2.5% limit (``make targets``).
 
 Scan
 ----
