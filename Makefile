@@ -215,7 +215,7 @@ $(TOP)/9_drt.odb: $(TOP)/inputs/drt.route.md5
 # timing repair on the routed top, against the routed partition's views
 TOP_ECO_ENV = THREADS=$(TOP_ROUTE_THREADS) PART_DIR=$(PART)/abstract SDC_FILE=$(TOP_SDC)
 
-$(TOP)/inputs/eco.route.md5: $(TOP)/9_drt.odb $(PART_VIEWS) $(TOP_CONSTRAINTS) $(COMMON) flow/eco.tcl FORCE
+$(TOP)/inputs/eco.route.md5: $(TOP)/9_drt.odb $(PART_VIEWS) $(TOP_CONSTRAINTS) $(COMMON) flow/eco.tcl flow/top_reroute.tcl FORCE
 $(TOP)/9_eco.odb: $(TOP)/inputs/eco.route.md5
 	$(call run,9_eco,$(TOP),env IN_DB=$(TOP)/9_drt.odb $(TOP_ECO_ENV),$(OPENROAD) flow/eco.tcl)
 

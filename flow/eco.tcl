@@ -76,6 +76,96 @@ proc show_macros_as_core {design} {
   }
   return $shown
 }
+
+# select trees
+# Slew repair at placement also strings the crossbar's decoded selects on
+# chains of repeaters across the crossbar band. In S17 the worst setup path
+# ran from xchg_ret_source[2] through three BUFx16f of about 27 loads each,
+# 254 ps at SS. A chain of two or more repeaters whose root is within the
+# setup margin goes, and its loads get a buffer for each group of at most 24,
+# at the group's centre, driven from the root. Nets that spread over more
+# than 200 um (the top's broadcasts) keep their chains, and chains to
+# macro pins are the write mask trees' below.
+proc is_repeater {inst} {
+  return [expr {[regexp {^BUFx} [[$inst getMaster] getName]]
+    && [regexp {^(load_slew|wire)[0-9]+$} [lindex [split [$inst getName] /] end]]}]
+}
+proc split_group {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+  set ys [lsort -integer [lmap pin $pins {lindex $pin 2}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set pins [lsort -integer -index $index $pins]
+  set half [expr {[llength $pins] / 2}]
+  return [concat [split_group [lrange $pins 0 [expr {$half - 1}]] $size] \
+    [split_group [lrange $pins $half end] $size]]
+}
+
+set select_roots {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [is_repeater [$driver getInst]]} {
+    continue
+  }
+  set chain {}
+  set sinks {}
+  set depth 0
+  set to_port 0
+  set to_macro 0
+  set nets [list [list $net 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    lassign $current current level
+    if {[llength [$current getBTerms]]} {
+      set to_port 1
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        lappend chain [$inst getName]
+        set depth [expr {max($depth, $level + 1)}]
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+        if {[[$inst getMaster] isBlock]} {
+          set to_macro 1
+        }
+      }
+    }
+  }
+  if {$depth < 2 || [llength $sinks] < 24 || $to_port || $to_macro} {
+    continue
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > [ord::microns_to_dbu 200]} {
+    continue
+  }
+  set slack [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack >= 50.0} {
+    continue
+  }
+  lappend select_roots [list [[$driver getInst] getName]/[[$driver getMTerm] getName] $chain $sinks $slack]
+}
+
+# The chains go before the incremental route starts: removing a branching
+# chain in that mode stopped with GRT-0703 on the partition. The nets that
+# they leave change again below, so they get new guides.
+set select_removed 0
+foreach root $select_roots {
+  remove_buffers {*}[lindex $root 1]
+  incr select_removed [llength [lindex $root 1]]
+}
+
 if {$keep_guides} {
   global_route -start_incremental -allow_congestion -congestion_iterations 5
 }
@@ -192,6 +282,30 @@ foreach root $mask_roots {
 utl::info FLW 82 "eco: write mask trees of [llength $mask_roots] roots, $mask_removed chain buffers removed, $mask_buffers buffers added"
 puts $handle "write mask: $mask_removed chain buffers removed, $mask_buffers buffers added"
 
+# select tree buffers
+set select_buffers 0
+foreach root $select_roots {
+  lassign $root driver_pin chain sinks slack
+  foreach group [split_group $sinks 24] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set load_pins [get_pins [lmap sink $group {lindex $sink 0}]]
+    set select_net [get_nets -of_objects [lindex $load_pins 0]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $select_net -load_pins $load_pins \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]] \
+      -buffer_name select_buffer$select_buffers -net_name select_net$select_buffers
+    incr select_buffers
+  }
+  puts $handle [format "select tree from %s, %.1f ps at ss, %d repeaters removed, %d loads" \
+    $driver_pin $slack [llength $chain] [llength $sinks]]
+}
+utl::info FLW 95 "eco: select trees of [llength $select_roots] roots, $select_removed chain buffers removed, $select_buffers buffers added"
+
 # slow clock sinks
 # The tree builder can hang a lone register on a branch net whose other
 # loads lie far away: u_ldret_station1/out_valid in S14 sat 100 um from its
@@ -297,6 +411,100 @@ foreach group $late_groups {
 }
 utl::info FLW 94 "eco: $group_index late clock groups buffered"
 
+# early port registers
+# Port registers are the registers that reach a port through logic alone.
+# At the top the issue stage's registers, near the west edge and the clock
+# root, were clocked 50.3 ps before the mean of the port registers at SS in
+# S18. A port register more than 40 ps before the mean gets its clock through
+# a buffer shared with the other early port registers on its clock net.
+set port_registers [dict create]
+set seen [dict create]
+set work {}
+# clocks, resets and the scan enable lead to no port register
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk rst_n prst_n scan_en}} {
+    continue
+  }
+  lappend work [list $net [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]]
+}
+while {[llength $work]} {
+  set work [lassign $work item]
+  lassign $item net direction
+  if {[dict exists $seen "$direction [$net getName]"]} {
+    continue
+  }
+  dict set seen "$direction [$net getName]" 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]
+        || ($direction eq "forward" && ![$iterm isInputSignal])
+        || ($direction eq "back" && ![$iterm isOutputSignal])} {
+      continue
+    }
+    if {[$master isSequential]} {
+      if {![string match ICG* [$master getName]]} {
+        dict set port_registers [$inst getName] $inst
+      }
+      continue
+    }
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {$direction eq "forward" && [$other isOutputSignal]} {
+        lappend work [list $other_net forward]
+      } elseif {$direction eq "back" && [$other isInputSignal]} {
+        lappend work [list $other_net back]
+      }
+    }
+  }
+}
+set arrivals [dict create]
+dict for {name inst} $port_registers {
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {$clock_pin eq "" || [llength [get_property $clock_pin clocks]] != 1} {
+    continue
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF"} {
+    dict lappend arrivals [get_property [get_property $clock_pin clocks] name] \
+      [list $name $arrival [$inst findITerm CLK]]
+  }
+}
+set early_groups [dict create]
+dict for {clock_name rows} $arrivals {
+  set mean_arrival($clock_name) [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 1}]] / [llength $rows]}]
+  foreach row $rows {
+    if {[lindex $row 1] < $mean_arrival($clock_name) - 40.0} {
+      dict lappend early_groups [list $clock_name [[[lindex $row 2] getNet] getName]] $row
+    }
+  }
+}
+set early_index 0
+dict for {group rows} $early_groups {
+  lassign $group clock_name net_name
+  set sum_x 0
+  set sum_y 0
+  foreach row $rows {
+    lassign [[lindex $row 2] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [lmap row $rows {format %s/CLK [lindex $row 0]}]] \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $rows]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $rows]}]]] \
+    -buffer_name early_clock_buffer$early_index -net_name early_clock_net$early_index
+  [[lindex $rows 0 2] getNet] setSigType CLOCK
+  puts $handle [format "early port registers on %s, %d registers, earliest %.1f ps before the mean of %d on %s" \
+    $net_name [llength $rows] [expr {$mean_arrival($clock_name) - [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 1}]]}] \
+    [llength [dict get $arrivals $clock_name]] $clock_name]
+  incr early_index
+}
+utl::info FLW 96 "eco: $early_index groups of early port registers buffered"
+
 # slew and load first, then setup and hold
 # The margins cover the step from the repair's estimate to the detailed
 # wire. The partition views set no transition limit on their inputs, so a
@@ -357,28 +565,7 @@ if {$keep_guides} {
   }
   set_routing_layers -signal M2-$top_layer
 } else {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  # The top's clock nets are held to M4 and M5, where the routing stage had
-  # put 6.6 of their 7.3 mm above M3 (DT9), so that the clock arrivals that
-  # the repair worked from stay close to those after the reroute; left free,
-  # 9.7 of 13.5 mm went up to M6 and M7 (E12).
-  set_routing_layers -signal M2-$top_layer -clock M4-M5
-  pin_access
-  # The router weighs layer resistance for the worst tenth of the nets.
-  # Without it the top's nets across the partition row climbed the channels
-  # on M3 and ran along the north edge on M2 (net22025, 120 um of M3 and
-  # 61 um of M2, a 667 ps slew at output17750/A).
-  set shown_as_core [show_macros_as_core $design]
-  global_route -congestion_iterations 20 -allow_congestion \
-    -resistance_aware -critical_nets_percentage 10 \
-    -congestion_report_file $out_dir/reports/9_eco.congestion.rpt
-  foreach master $shown_as_core {
-    $master setType BLOCK
-  }
+  source [file dirname [info script]]/top_reroute.tcl
 }
 
 # Kept wires beside the new cells cost the detailed router about 0.75 GB
