@@ -153,9 +153,15 @@ $(PART)/inputs/abstract_cts.route.md5: $(PART)/7_cts.odb $(PART_CONSTRAINTS) $(C
 $(PART)/abstract_cts/khiva_part.lef: $(PART)/inputs/abstract_cts.route.md5
 	$(call abstract,$(PART)/abstract_cts,7_abstract_cts,IN_DB=$(PART)/7_cts.odb CLOCK_TREE=1 $(ROUTE_ENV))
 
-$(PART)/inputs/abstract.route.md5: $(PART)/6_final.odb $(PART)/6_final.spef $(PART)/abstract_placed/khiva_part.lef $(PART_CONSTRAINTS) $(COMMON) flow/abstract.tcl FORCE
+# the routed views' input checks are timed again with the derates and over
+# a range of input transitions
+view_checks = $(call run,11_view_checks_$(1),$(PART),env VIEW_DIR=$(PART)/abstract CORNER=$(1) IN_DB=$(PART)/6_final.odb SPEF=$(PART)/6_final.spef $(ROUTE_ENV),$(OPENROAD) flow/view_checks.tcl)
+$(PART)/inputs/abstract.route.md5: $(PART)/6_final.odb $(PART)/6_final.spef $(PART)/abstract_placed/khiva_part.lef $(PART_CONSTRAINTS) $(COMMON) flow/abstract.tcl flow/view_checks.tcl FORCE
 $(PART)/abstract/khiva_part.lef: $(PART)/inputs/abstract.route.md5
 	$(call abstract,$(PART)/abstract,11_abstract,IN_DB=$(PART)/6_final.odb SPEF=$(PART)/6_final.spef $(ROUTE_ENV))
+	$(call view_checks,ss)
+	$(call view_checks,tt)
+	$(call view_checks,ff)
 	@cmp -s $@ $(PART)/abstract_placed/khiva_part.lef || { rm -f $@; echo "khiva_part: the routed LEF differs from the one the top was placed with"; exit 1; }
 
 $(PART)/abstract_placed/khiva_part.%.lib $(PART)/abstract_placed/khiva_part.%.latency.tcl: $(PART)/abstract_placed/khiva_part.lef ;
