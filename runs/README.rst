@@ -1332,6 +1332,105 @@ routing. Area is the standard-cell area in the placed database.
      - 
      - 
      - 
+   * - X13
+     - khiva_part
+     - 0163410's draft repair stage on D4, scratch folder, 4 threads
+     - stopped in the select trees (GRT-0703, chains removed during the incremental global route)
+     - not reached
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+   * - X14
+     - khiva_part
+     - draft repair stage on D4, scratch folder, 4 threads
+     - stopped in the write mask trees (ODB-1200, mask chains taken as select chains)
+     - not reached
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+   * - X15
+     - khiva_part
+     - 0163410's repair stage on D4, scratch folder, 4 threads
+     - repair and incremental global route (trial)
+     - +20.6 (estimate)
+     - 0
+     - +15.0 (FF, estimate)
+     - not reported
+     - not run
+     - 
+     - 
+   * - X16
+     - khiva_oc
+     - draft repair stage on DT9, views of E15, scratch folder, 8 threads
+     - stopped in the second repair (DPL-0006, macros shown as core cells)
+     - -23.9 (estimate after the reroute)
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+   * - X17
+     - khiva_oc
+     - 0163410's repair stage on DT9, views of E15, scratch folder, 4 threads
+     - repair, global route, second repair and incremental route (trial)
+     - -17.6 (estimate)
+     - -39
+     - +20.0 (FF, estimate)
+     - not reported
+     - not run
+     - 
+     - 
+   * - X18
+     - khiva_oc
+     - E17 with E15's views rewritten by flow/view_checks.tcl, scratch session
+     - timing only
+     - -62.7 (SS, extracted)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - E18
+     - khiva_part
+     - 0163410 on D4
+     - repair with select trees, kept guides, detailed route, finish, views, GDS
+     - +17.6 (extracted, SDC read before the SPEF)
+     - 0
+     - +9.8 (FF)
+     - not reported
+     - 0 markers
+     - 54,471
+     - 62.2%
+   * - S19
+     - khiva_part
+     - 1d34c9a on E18
+     - signoff
+     - -1.8
+     - -4
+     - +10.4
+     - 
+     - drc and lvs pass
+     - 54,471
+     - 
+   * - X19
+     - khiva_part
+     - E18's final database, scratch session, SDC read again after the SPEF
+     - timing only
+     - -2.3 (SS, extracted)
+     - 
+     - +10.4 (FF)
+     - 
+     - 
+     - 
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate

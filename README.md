@@ -355,15 +355,22 @@ its sign-off use the views written from the routed partition. Each level has
 a repair stage on its routed database (`make part-eco`, `make top-eco`): it
 extracts the routed wires and estimates from placement the nets that it
 changes, replaces the slew repair chains on the register files' write mask
-pins by one buffer for every eight pins, gives a distant register clock pin
-with a slow edge a leaf buffer of its own and a group of clock loads far
-from their driver a buffer at their centre, repairs slew, load, setup and
-hold, and legalizes only the new and resized cells. The partition then
-keeps the routing stage's guides and gives new ones only to the nets that
-changed; the top is routed globally again, with layer resistance weighed
-for the most critical nets and its clock nets held to M4 and M5, since its
-detailed route among kept guides did not converge (E16). Every wire is
-routed again in detail (records E2, E3, X9 and E15 in `runs/`). The partition's register file straps are a stage of their
+pins by one buffer for every eight pins and the repeater chains on selects
+within the setup margin by one buffer for every 24 loads, gives a distant
+register clock pin with a slow edge a leaf buffer of its own, a group of
+clock loads far from their driver a buffer at their centre and the port
+registers clocked more than 40 ps before their clock's mean a shared clock
+buffer, repairs slew, load, setup and hold, and legalizes only the new and
+resized cells. The partition then keeps the routing stage's guides and
+gives new ones only to the nets that changed; the top is routed globally
+again, with layer resistance weighed for the most critical nets and its
+clock nets held to M4 and M5, since its detailed route among kept guides
+did not converge (E16), and repairs once more on the global route's wires
+(`flow/top_reroute.tcl`). Every wire is routed again in detail (records E2,
+E3, X9, E15 and E18 in `runs/`). The routed partition's views have their
+input setup and hold checks timed again with the derates, as tables of the
+input transition (`flow/view_checks.tcl`), because `write_timing_model`
+leaves the derates and the input slew out of them. The partition's register file straps are a stage of their
 own between its clock tree and its global route. The LEFs of the placed
 and the routed partition must be identical, and the build stops if they are
 not.
