@@ -23,6 +23,11 @@ estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
+# The budgets count from the mean clock arrival, which is taken when the SDC
+# is read. Read before the extracted wires, it put every input path of the
+# partition about 20 ps better than sign-off (E18: +17.6 against -1.8 ps at
+# SS, S19), so the SDC is read again.
+read_sdc $::env(SDC_FILE)
 
 set eco_report $out_dir/reports/9_eco.repair.txt
 set handle [open $eco_report w]

@@ -75,6 +75,8 @@ write_spef $out_dir/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/6_final.spef
 }
+# budgets from the extracted clock arrivals, as in the repair stage
+read_sdc $::env(SDC_FILE)
 set timing_report $out_dir/reports/10_final.corners.txt
 set handle [open $timing_report w]
 foreach corner {ss ff} {
