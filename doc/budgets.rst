@@ -58,7 +58,18 @@ otherwise count into every arc, the clock's included. They hold setup and
 hold arcs on 720 inputs, clock-to-output arcs on the 904 outputs and the
 clock tree path of ``clk``, whose mean register arrival is written beside
 each view for the top's clock tree. ``scan_en`` has no arc. The views carry
-no power data and no transition limit on the inputs.
+no power data. Every input has a transition limit of 320 ps, the limit of
+the port buffer it drives.
+
+The timing model writer sets the derates aside and writes each input's
+setup and hold check as one value at an ideal input edge. In the views
+from the routed partition these checks are therefore timed again, one
+session a corner (``flow/view_checks.tcl``), with the 5% derates, no
+uncertainty and the clock at an ideal edge, at input transitions of 20,
+100 and 300 ps, and written as tables of the input transition. On E15's
+views this raised the setup values by 24.7 to 69.8 ps at 100 ps (median
+49.5 ps). The views from the placed partition and from its clock tree stage
+keep the writer's values.
 
 Derivation
 ----------
@@ -235,19 +246,19 @@ outside the block and up to 500 ps across the top.
      - 4 fF
 
 The input transition is that of the ``BUFx2_ASAP7_75t_R`` driving the port,
-and no transition limit is set on the inputs. The sessions that write the
+and the SDC sets no transition limit on the inputs. The sessions that write the
 views leave the driving cell out.
 
 Flat slack
 ----------
 
-The flat run on S17 and S18 (FL8) times the final netlists and extracted
+The flat run on S19 and S20 (FL9) times the final netlists and extracted
 parasitics of both levels in one session a corner and mode, with propagated
-clocks and each partition's parasitics read into its instance. S17 is the
-partition's sign-off run on E15, with the register file straps. S18 is the
-top's sign-off run on its repaired database of E17 (route DT9), whose
-global routes cross the partitions on M7. E17 has a port buffer on every
-port. Those of the ``opd_`` and ``wb_`` ports over the
+clocks and each partition's parasitics read into its instance. S19 is the
+partition's sign-off run on E18, whose repair stage put select trees in
+place of the crossbar's repeater chains. S20 is the top's sign-off run on
+its repaired database of E19 (route DT9), whose global routes cross the
+partitions on M7. E19 has a port buffer on every port. Those of the ``opd_`` and ``wb_`` ports over the
 partitions sit in the 5 um strip between the partitions and the north
 edge, and those of the ``ldret_out_`` ports just south of the partitions.
 The figures below are from the ``func`` mode, and the design does not yet
@@ -266,85 +277,86 @@ have typical-only timing models.
      - FF hold (ps)
    * - ``rd_*``
      - top to partition
-     - +161.8
-     - +231.1
-     - +539.9
-     - +75.8
+     - +164.8
+     - +226.2
+     - +536.1
+     - +75.9
    * - ``disp_*``
      - top to partition
-     - -53.9
-     - +161.5
-     - +352.3
-     - +65.0
+     - +29.2
+     - +130.2
+     - +402.5
+     - +57.8
    * - ``wr_*``
      - top to partition
-     - +4.5
-     - +210.8
-     - +366.9
-     - +90.7
+     - +6.4
+     - +197.3
+     - +348.1
+     - +84.4
    * - ``hold_*``
      - top to partition
-     - +8.1
-     - +221.0
-     - +379.0
-     - +100.8
+     - +7.7
+     - +190.8
+     - +361.3
+     - +91.4
    * - ``rst_n``
      - top to partition
-     - +278.7
-     - +212.2
-     - +579.1
-     - +76.3
+     - +256.8
+     - +206.2
+     - +562.0
+     - +71.4
    * - ``uni_*``
      - top to partition
-     - +58.8
-     - +212.1
-     - +326.2
-     - +104.1
+     - +47.9
+     - +211.1
+     - +312.8
+     - +88.2
    * - ``xchg_ret_*``
      - top to partition
-     - -34.2
-     - +158.5
-     - +274.0
-     - +51.5
+     - +7.6
+     - +163.5
+     - +306.5
+     - +62.2
    * - ``xchg_out_data``
      - partition to top
-     - +4.1
-     - +149.7
-     - +285.5
-     - +81.9
+     - +63.0
+     - +143.6
+     - +309.1
+     - +83.7
    * - ``opd_data``
      - partition to top port
-     - +209.6
-     - +98.3
-     - +432.4
-     - +39.9
+     - +192.9
+     - +96.7
+     - +423.7
+     - +39.3
    * - ``wb_*``
      - top port to partition
-     - -51.8
-     - +53.7
-     - +167.7
-     - +12.8
+     - -47.9
+     - +75.2
+     - +167.3
+     - +20.3
 
 The run reports no slack per group for ``scan_*``. Its worst boundary setup
-in the ``shift`` mode is +6,911.9 ps at SS and +7,116.3 ps at FF, from
+in the ``shift`` mode is +6,924.9 ps at SS and +7,126.7 ps at FF, from
 ``u_part2`` to ``scan_out[26]`` and from ``u_part0`` to ``scan_out[8]``.
 Its worst boundary hold in either mode is on the ``wb_data`` paths above,
-so the scan ports' hold slack is at least +53.7 ps at SS and +12.8 ps at
+so the scan ports' hold slack is at least +75.2 ps at SS and +20.3 ps at
 FF.
 
 The run ends with "FLAT FAIL: 2 failures", both setup failures at SS in the
-``func`` mode. Three port groups miss setup at SS and none misses at FF.
-The worst is ``disp_*`` at -53.9 ps, from ``u_bank_sched/disp_entry[1]``
-to ``u_part3/u_xbar/arrival_hit[0][6]`` (FL7: -3.8 ps), which the top's own
-sign-off run reads at -0.0 ps on the partition's views, then ``wb_*`` at
--51.8 ps into a write-back clock gate's enable in ``u_part0`` and
-``xchg_ret_*`` at -34.2 ps. The other setup failure lies within
-``u_part1``, -12.4 ps from ``u_bank1/read_exchange`` to a collector data
-register, through the exchange return select. The top's own paths pass
-with +18.1 ps (FL7: -62.2 ps).
+``func`` mode on the write-back valid inputs. ``wb_*`` misses by 47.9 ps
+from ``wb_valid[1]`` to the enable of a write-back clock gate in
+``u_part0``, a path that the top's own sign-off run S20 reads at -47.5 ps
+on the partition's views, now that their input checks carry the derates
+and the input transition (FL8: -51.8 ps, against -14.0 ps in S18 on the
+views without them). Inside the top, ``wb_valid[1]`` to
+``u_wb_select/arrived[1]`` misses by 0.3 ps. Every other port group
+passes setup at SS, among them ``disp_*`` at +29.2 ps (FL8: -53.9 ps) and
+``xchg_ret_*`` at +7.6 ps (FL8: -34.2 ps), and the paths inside the
+partitions pass with +46.5 ps (FL8: -12.4 ps).
 
 Every hold check passes. The worst hold slack at FF in the ``func`` mode is
-+11.7 ps in a partition, +10.4 ps in the top and +12.8 ps across the
-boundary. The run reports 9 pins over their slew limit at SS and none at
++10.4 ps in a partition, +15.2 ps in the top and +20.3 ps across the
+boundary. The run reports 4 pins over their slew limit at SS and none at
 FF, which it does not judge, and its ``check_setup`` report has no line in
 any corner and mode.

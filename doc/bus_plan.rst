@@ -18,12 +18,12 @@ The text below reads stations and wires from the final databases of the
 partition's repair E11 (route D3, the same database as E9) and the top's
 repair E12 (route DT9), and slack from the flat run FL6 on S13 and S14, with
 extracted parasitics and propagated clocks, at SS and FF. The tables were
-generated again from the later databases E15 and E17 and from their flat
-run FL8 on S17 and S18, and where the two differ the tables hold the
-current figures. In FL8 the write commands (``wr_*``, +4.5 ps) and hold
-controls (``hold_*``, +8.1 ps) pass at SS, and the dispatch commands
-(``disp_*``, -53.9 ps), the write-back inputs (``wb_*``, -51.8 ps) and the
-exchange return (``xchg_ret_*``, -34.2 ps) miss.
+generated again from the later databases E18 and E19 and from their flat
+run FL9 on S19 and S20, and where the two differ the tables hold the
+current figures. In FL9 every bus passes setup at SS except the write-back
+inputs (``wb_*``, -47.9 ps); the closest are the write commands (``wr_*``,
++6.4 ps), the exchange return (``xchg_ret_*``, +7.6 ps) and the hold
+controls (``hold_*``, +7.7 ps).
 The bus figures are those of ``func`` mode. Slack on a path that starts or
 ends at a register file or a uniform memory is an estimate, because those
 macros have typical-only timing models.

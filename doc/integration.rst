@@ -219,22 +219,22 @@ during its own reset.
      - FF setup (ps)
      - FF hold (ps)
    * - ``ldret_in_*`` to station 1
-     - +77.1
-     - +26.0
-     - +271.9
-     - +10.4
+     - +27.4
+     - +82.2
+     - +246.3
+     - +36.2
    * - station 1 to station 2
-     - +226.6
-     - +58.4
-     - +507.9
-     - +24.1
+     - +174.4
+     - +52.6
+     - +458.8
+     - +26.6
    * - station 2 to ``ldret_out_*``
-     - +330.2
-     - +84.7
-     - +416.2
-     - +37.3
+     - +340.4
+     - +77.1
+     - +408.7
+     - +33.2
 
-The slacks are from the flat run on S17 and S18 (FL8), against the 400 ps
+The slacks are from the flat run on S19 and S20 (FL9), against the 400 ps
 budgets above. The output buffers stand just south of the partitions,
 straight below their ports, and most of the output nets cross the
 partitions on M7. The others, at the partitions' outer edges, take the
@@ -254,8 +254,8 @@ stand, has two M6 straps of its own, joined to its rails by short M5 straps
 between the groups of north pins. Each partition has an M7 strap of each
 net within 1 um of its centre line.
 
-Sign-off run S18 estimates 327.8 mW at TT (0.7 V) on the bench's workload
-of 2,025 ns, counting each partition at the 75.7 mW of its own run S17. Of
+Sign-off run S20 estimates 329.2 mW at TT (0.7 V) on the bench's workload
+of 2,025 ns, counting each partition at the 75.9 mW of its own run S19. Of
 the partition's figure, 56.5 mW is in the eight register files as their
 typical-only Liberty gives it, 3.9 mW in the clock network and 1.2 mW is
 leakage (S11, on the database of E9, before the register file straps). The
@@ -265,11 +265,11 @@ are typical-only.
 Each register file has M5 straps of its own every 1.8 um, joined to its M4
 rails and to the partition's M6 straps, except over its lowest 8 um, where
 the partition's inputs cross the macro row. The partition's static drop is
-0.488% on VSS and 0.362% on VDD against its 0.5% share (S17; 0.854% in S13
-without the straps). The top's is 1.572% on VSS and 1.224% on VDD against its
-2.0% share (S18), worst at the supply points of ``u_part2`` and
-``u_part3``. The summed drop is 2.060% on VSS and 1.586% on VDD, within the
-2.5% limit (``make targets``).
+0.487% on VSS and 0.363% on VDD against its 0.5% share (S19; 0.854% in S13
+without the straps). The top's is 1.58% on VSS and 1.23% on VDD against its
+2.0% share (S20), worst at the supply points of ``u_part2`` and
+``u_part3``. The summed drop is 2.065% on VSS and 1.591% on VDD, within the
+2.5% limit (``make targets`` on S19 and S20).
 
 Scan
 ----
@@ -322,8 +322,13 @@ Hand-off views
      - outline, pins and obstructions, supply pins on M9
      - the core's floorplan, pin access and routing
    * - Liberty SS, TT, FF
-     - timing model of the block at each corner
-     - the core's timing with the block as a black box
+     - timing model of the block at each corner, and of the partition
+     - the core's timing with the block as a black box. The partition's
+       input setup and hold checks are tables of the input transition (20,
+       100 and 300 ps) timed with the 5% derates; the block's own input
+       checks are the single values that ``write_timing_model`` gives, at an
+       ideal input edge and without the derates, so they are optimistic by
+       up to the derate of the paths behind each input
    * - Netlists with scan
      - Verilog of ``khiva_oc`` and ``khiva_part`` after scan stitching
      - gate-level simulation with the kit's cell models and the project's behavioural SRAM models, LVS, test pattern generation
@@ -337,12 +342,12 @@ Hand-off views
 Status and limits
 -----------------
 
-The design is not signed off. The partition's sign-off run S17 leaves
-setup open, and the top's S18 leaves setup, port skew, slew at 9 pins and
-three router markers open. The flat run on S17 and S18 (FL8) meets hold at
-SS and FF and setup at FF, and misses setup at SS by 53.9 ps across the
-partition boundary (a dispatch command to ``u_part3``) and by 12.4 ps
-inside a partition. The misses still pending are listed, each with its
+The design is not signed off. The partition's sign-off run S19 leaves
+setup open (-1.8 ps), and the top's S20 leaves setup, port skew, slew at 4
+pins and three router markers open. The flat run on S19 and S20 (FL9)
+meets hold at SS and FF and setup at FF, and misses setup at SS only on the
+write-back valid inputs, by 47.9 ps into ``u_part0`` and by 0.3 ps inside
+the top. The misses still pending are listed, each with its
 figure and cause, under Status in the Khiva-OC README.
 
 The following were not checked:
@@ -350,8 +355,8 @@ The following were not checked:
 - the block's static drop with the partitions' current (see Power)
 - the static drop with the core's own feed points on the M9 straps
 - the SRAMs' internals, which have neither layout nor a slow or fast timing view
-- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S18) and 36 of the partition's 168 (S17)
+- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S18, S20) and 36 of the partition's 168 (S17, S19)
 - antennas, for which the kit has no rules
 - timing through the clock gates in the ``shift`` mode, because with ``scan_en`` high OpenSTA passes no rising edge through the kit's clock-gate view, so a plain session reports the gated registers as unconstrained
 - test patterns and fault coverage, since no patterns were generated
-- the hand-off views against one another, for example the Liberty models against flat timing of the netlists and SPEF
+- the hand-off views against one another, for example the Liberty models against flat timing of the netlists and SPEF, beyond the one dispatch path traced in the record of E18 to FL9

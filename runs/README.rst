@@ -1431,6 +1431,39 @@ routing. Area is the standard-cell area in the placed database.
      - 
      - 
      - 
+   * - E19
+     - khiva_oc
+     - 1d34c9a on DT9, views of E18 with derated checks
+     - repair, routed again, second repair, finish, views, GDS
+     - -64.4 (extracted, SDC read before the SPEF)
+     - -256
+     - +15.2 (FF)
+     - not reported
+     - 3 router markers
+     - 49,033
+     - 52.4%
+   * - S20
+     - khiva_oc
+     - 80f9b3a on E19, views of E18
+     - signoff
+     - -47.5
+     - -143
+     - +12.2 (FF)
+     - 
+     - drc passes, 3 router markers
+     - 
+     - 
+   * - FL9
+     - both
+     - S19 and S20
+     - flat timing, extracted
+     - -47.9 (SS, boundary); -0.3 (SS, top); +46.5 (SS, partition)
+     - not reported
+     - +10.4 (FF)
+     - 
+     - 
+     - 
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -1467,5 +1500,6 @@ The records below give the reports' own lines, the cause and the fix.
    x6_register_file_straps_and_top_crossing
    g26_register_file_straps_and_top_clocks
    e15_repair_estimates_and_kept_guides
+   e18_select_trees_and_view_checks
 
-Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E17 and E15) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.
+Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E19 and E18) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.

@@ -4,19 +4,19 @@ khiva_oc,bench_pairs_per_kcycle,1000
 khiva_oc,bench_read_latency_cycles,5
 khiva_oc,bench_shuffle_latency_cycles,8
 khiva_oc,bench_writeback_latency_cycles,4
-khiva_oc,cell_area_um2,5206.3
+khiva_oc,cell_area_um2,5280.12
 khiva_oc,core_area_um2,134667
 khiva_oc,die_area_um2,134676
 khiva_oc,excepted_endpoints,496
 khiva_oc,exceptions,8
-khiva_oc,hold_slack_ns,0.001496
+khiva_oc,hold_slack_ns,0.012177
 khiva_oc,max_delays_ns,11
 khiva_oc,period_ns,1
-khiva_oc,power_mw,327.785
-khiva_oc,setup_slack_ns,-0.014017
+khiva_oc,power_mw,329.175
+khiva_oc,setup_slack_ns,-0.047542
 khiva_oc,synth_cells,13040
 khiva_oc,timed_endpoints,29004
-khiva_oc,wire_length_um,757325
+khiva_oc,wire_length_um,759563
 khiva_part,bench_balanced_pairs_per_kcycle,1000
 khiva_part,bench_pairs_per_kcycle,1000
 khiva_part,bench_read_latency_cycles,5

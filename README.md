@@ -10,51 +10,52 @@ the register file and carries the L1 load-return bus from south to north in
 two cycles. The design is a top level, `khiva_oc`, and four copies of one
 hardened partition, `khiva_part`, each serving four lanes.
 
-![khiva_part after detailed routing and repair (run E15): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
+![khiva_part after detailed routing and repair (run E18): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
 The design is **not signed off**. Both levels are routed and repaired: the
-partition with no router marker (E15), the top with three (E17). In the flat
-run across both levels with extracted parasitics, on the sign-off runs S17
-and S18 (FL8), every hold check passes at SS and FF, every setup check
-passes at FF and the top's own paths pass at SS; at SS setup misses by
-53.9 ps on a dispatch command to the far east partition and by 12.4 ps
-inside a partition. The partition's own sign-off run (S17) passes every
-check except setup (-33.8 ps at SS), and its static drop is within its 0.5%
-share (0.488%). The top's run (S18) passes hold at every corner, the clock
-slew limit and DRC, and ends `SIGNOFF OPEN`: it misses setup by 14.0 ps at
-SS on the write-back valid inputs, port skew by 0.3 ps, the slew limit on 8
-pins at SS and 1 at TT, and has three router markers. Every miss stands in
-`signoff/pending` with its figure and cause.
+partition with no router marker (E18), the top with three (E19). In the flat
+run across both levels with extracted parasitics, on the sign-off runs S19
+and S20 (FL9), every hold check passes at SS and FF, every setup check
+passes at FF and every path inside the partitions passes at SS; at SS setup
+misses only on the write-back valid inputs, by 47.9 ps into a clock gate's
+enable in `u_part0` and by 0.3 ps inside the top. The partition's own
+sign-off run (S19) passes every check except setup (-1.8 ps at SS on 3
+endpoints), and its static drop is within its 0.5% share (0.487%). The
+top's run (S20) passes hold at every corner, the clock slew limit and DRC,
+and ends `SIGNOFF OPEN`: it misses setup by 47.5 ps at SS on the same
+write-back valid inputs, port skew by 7.6 ps, the slew limit on 4 pins at
+SS, and has three router markers. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -53.9 ps across the boundary (a dispatch command to `u_part3`), +18.1 ps in the top, -12.4 ps in a partition; setup at FF met; hold met at SS and FF (+10.4 ps at FF) | FL8, `make flat-timing` on S17 and S18 |
-| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -33.8 ps (SS, 72 endpoints), output setup -2.7 ps (SS, 2 endpoints), hold +11.7 ps (FF) | S17, 0f4bb10 on E15 |
-| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -20.8 ps, +9.7 ps | E15, 0f4bb10 |
+| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -47.9 ps across the boundary (a write-back valid input to a clock gate in `u_part0`), -0.3 ps in the top (the same input), +46.5 ps in the partitions; setup at FF met; hold met at SS and FF (+10.4 ps at FF) | FL9, `make flat-timing` on S19 and S20 |
+| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -1.8 ps (SS, 3 endpoints), hold +10.4 ps (FF) | S19, 1d34c9a on E18 |
+| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | +17.6 ps, +9.8 ps, with the SDC read before the wires; -2.3 ps and +10.4 ps with it read after them (X19) | E18, 0163410 |
 | Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -52.6 ps, 0.0 ps; overflow 6 | G26, e30e199 |
-| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -14.0 ps (SS, 4 endpoints, three of them the write-back valid inputs to `u_part0` and `u_part3`); hold met at every corner | S18, e2136c5 on E17 with E15's views |
-| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -26.3 ps, +6.9 ps | E17, e2136c5 |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -47.5 ps (SS, 5 endpoints, all from the write-back valid inputs to `u_part0`, `u_part3` and `u_part1`, on views with derated input checks); hold met at every corner (+12.2 ps at FF) | S20, 80f9b3a on E19 with E18's views |
+| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -64.4 ps, +15.2 ps | E19, 1d34c9a |
 | Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -283.0 ps, -41.0 ps; overflow 0 | GT9, 015b0c1 with G21's views |
-| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (26.3 ps, S17); top clock slew passes, port skew 50.3 ps at SS (S18; S16: 53.0 ps) | S17, S18 |
-| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (worst 0.295 ns, S17; S15: 12 pins over); top 8 pins at SS and 1 at TT, worst 0.377 ns at an exchange return register (S18; S16: 13 and 2) | S17, S18 |
-| A buffer or pad at every port | every port that switches | passes at both levels | S17, S18 |
-| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S17); top 3 markers, two at a uniform memory's pin edge and one beside the exchange, drc and lvs pass (E17, S18) | S17, S18 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.488% VSS, 0.362% VDD (S17); top 1.572% VSS, 1.224% VDD (S18); summed 2.060% VSS, 1.586% VDD | S17, S18, `make targets` |
-| Partition power, workload | estimate | 75.7 mW at TT | S17 |
-| Block power, workload | estimate | 327.8 mW at TT, each partition counted at its own 75.7 mW (S17) | S18 |
-| Partition register clock insertion | as low as the tree allows | 137.4 ps (register file read clocks) to 403.1 ps at SS; mean register arrival 344.7 ps (S8); 295.7 ps of latency in E15's views | E7, S8, E15 |
-| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S17 and S18 |
-| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S17 and S18 |
-| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S17 |
-| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S17 |
-| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S17 |
-| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S17 |
+| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (25.8 ps, clock slew 28.7 ps, S19); top clock slew passes (28.5 ps), port skew 57.6 ps at SS, 136 registers over (S20; S18: 50.3 ps, 7 over) | S19, S20 |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (S19); top 4 pins at SS, worst 0.345 ns at a repeater input, none at TT and FF (S20; S18: 8 at SS and 1 at TT) | S19, S20 |
+| A buffer or pad at every port | every port that switches | passes at both levels | S19, S20 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S19); top 3 M2 markers at a uniform memory's pin edges, drc and lvs pass (E19, S20) | S19, S20 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.487% VSS, 0.363% VDD (S19); top 1.58% VSS, 1.23% VDD (S20); summed 2.065% VSS, 1.591% VDD | S19, S20, `make targets` |
+| Partition power, workload | estimate | 75.9 mW at TT | S19 |
+| Block power, workload | estimate | 329.2 mW at TT, each partition counted at its own 75.9 mW (S19) | S20 |
+| Partition register clock insertion | as low as the tree allows | 137.4 ps (register file read clocks) to 403.1 ps at SS; mean register arrival 344.7 ps (S8); 297.9 ps of latency in E18's views | E7, S8, E18 |
+| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S19 and S20 |
+| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S19 and S20 |
+| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S19 |
+| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S19 |
+| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S19 |
+| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S19 |
 | Partition utilization at floorplan | 48% | 47.9% cells and macros as synthesized (135 x 117.72 um); 46.5% once the synthesis buffers are removed, which `make targets` fails against 48% +- 0.5 point | G21, `make targets` |
-| Partition outline | at most 16,000 um2 | 15,892 um2 | S17 (goals) |
-| SLVT share of cells | at most 28% | 10.4% partition, 4.0% top, 9.4% of both levels | `make targets` on E15 and E17 |
-| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S17 |
+| Partition outline | at most 16,000 um2 | 15,892 um2 | S19 (goals) |
+| SLVT share of cells | at most 28% | 11.5% partition, 4.2% top, 10.4% of both levels | `make targets` on E18 and E19 |
+| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S19 |
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
 
@@ -74,33 +75,57 @@ every port; hold in both levels' sign-off runs and in the flat run; slew at
 the partition; the static drop at both levels, each within its share, and
 summed; the clock slew at both levels; the load-return output across the
 partitions on M7; at the partition, every sign-off check except slack
-(S17); at the top, every check except slack, clocks, electrical, routing and
-levels (S18, `SIGNOFF OPEN`); the scan shift and four-state simulations of
-both final databases (8 and 38 chains, no unknown control output, E15 and
-E17); CI.
+(S19); at the top, every check except slack, clocks, electrical, routing and
+levels (S20, `SIGNOFF OPEN`); the scan shift and four-state simulations of
+both final databases (8 and 38 chains, no unknown control output, E18 and
+E19); the hand-off views of E18 and E19 (`make handoff`); CI.
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
-- Setup across the boundary in the flat run: -53.9 ps at SS on a dispatch
-  command into `u_part3`, which the top's own run reads at -0.0 ps on the
-  partition's views, -51.8 ps on the write-back inputs and -34.2 ps on the
-  exchange return (FL8).
-- Setup in the partition (-33.8 ps at SS, S17), worst on the exchange return
-  select, which runs across the crossbar through a chain of three repeaters;
-  the repair stage's estimate was +21.2 ps.
-- Setup in the top (-14.0 ps at SS, S18) from the write-back valid inputs to
-  the far partitions' pins: each input feeds all four partitions along the
-  strip above them, and the partition gates a clock with it.
-- Port skew at the top, 50.3 ps at SS against 50 ps (S18), set by the issue
-  stage's registers, which are clocked early at SS.
-- Slew at the top: 8 pins at SS and 1 at TT (S18).
-- Three router markers at the top, two at a uniform memory's pin edge and
-  one beside the exchange (E17, S18).
+- Setup on the write-back valid inputs: -47.9 ps at SS across the boundary
+  and -0.3 ps in the top in the flat run (FL9), -47.5 ps in the top's own
+  run (S20). Each input feeds all four partitions along the strip above
+  them, the top spends about 110 ps on it where the partition's budget
+  allows 40 ps, and inside the partition the bit enables a clock gate
+  through two hold buffers. The fix is in the partition's budget and path,
+  which means building the partition again.
+- Setup in the partition, -1.8 ps at SS on 3 endpoints (S19). The flow's
+  own extraction read +17.6 ps, because its sessions read the SDC before
+  the extracted wires; the repair and finish stages now read it again after
+  them (b6b313d), which no run has used yet.
+- Port skew at the top, 57.6 ps at SS against 50 ps (S20; S18: 50.3 ps):
+  the early port registers' clock buffers that the repair stage reported
+  are not in the final database, and why was not traced.
+- Slew at the top: 4 pins at SS (S20; S18: 8 at SS and 1 at TT).
+- Three router markers at the top, all M2 spacing at the pin edges of a
+  uniform memory (E19, S20).
 - Partition utilization at floorplan (46.5% against 48% +- 0.5 point) and
   the flat clock spread (`make targets`).
 - Release 1.0: no `make signoff` from a clean checkout has been run, and
-  nothing is signed off. The hand-off views in the build folder are still
-  those of E13 and E14, since `make handoff` was not run on E15 and E17.
+  nothing is signed off. The build folder's databases were made by commits
+  0163410 and 1d34c9a; the repair and finish stages changed after them
+  (b6b313d), so the next `make` runs both levels' repair stages again.
+
+Changes since S18 (records X13 to FL9 in
+`runs/e18_select_trees_and_view_checks.rst`):
+
+- The repair stage replaces repeater chains on selects within 50 ps of
+  setup by one buffer for every 24 loads (128 chains in the partition, 16
+  at the top). The partition's sign-off setup went from -33.8 to -1.8 ps
+  (S17, S19), and in the flat run the paths inside the partitions from
+  -12.4 to +46.5 ps and the exchange return from -34.2 to +7.6 ps (FL8,
+  FL9).
+- The routed partition's views carry input checks timed with the derates
+  and as tables of the input transition. With the old views the top read
+  a dispatch path at -0.0 ps that the flat run read at -53.9 ps; with the
+  new ones the top's own run and the flat run agree to 0.4 ps on the worst
+  path (S20, FL9), and the top's repair fixed the dispatch paths (flat
+  `disp_*` from -53.9 to +29.2 ps).
+- The top repairs slew, setup and hold once more on its global route's
+  wires: slew pins at SS from 8 to 4 and at TT from 1 to none (S18, S20).
+- The top's setup reads -47.5 ps against -14.0 ps in S18, because the views
+  now show what the write-back inputs cost inside the partition; port skew
+  went from 50.3 to 57.6 ps.
 
 Changes since S16 (records X11 to FL8 in
 `runs/e15_repair_estimates_and_kept_guides.rst`):
