@@ -108,6 +108,17 @@ proc split_group {pins size} {
     [split_group [lrange $pins $half end] $size]]
 }
 
+# pins by name one at a time, because a list of names with escaped bus
+# brackets matched no pin (STA-0363 on E19, where every early port register
+# group went without its buffer)
+proc pins_by_name {names} {
+  set pins {}
+  foreach name $names {
+    lappend pins [get_pins $name]
+  }
+  return $pins
+}
+
 set select_roots {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -171,8 +182,85 @@ foreach root $select_roots {
   incr select_removed [llength [lindex $root 1]]
 }
 
+# hold chains ahead of clock gate enables
+# A clock gate's enable is timed against the gate's own clock, which arrives
+# about 180 ps before the port registers' mean in the partition. The tree
+# stage put two hold buffers between each wb_valid port and its input buffer,
+# for the valid register on the other branch, so the enable paid for them
+# too: FL9 read -47.9 ps from wb_valid[1] to u_part0's result gate, 101 ps of
+# it in those buffers. A chain of hold buffers right behind an input port
+# whose loads reach a clock gate's enable within three buffers goes, and the
+# hold repair below delays only the branches that need it.
+proc is_hold_buffer {inst} {
+  return [expr {[regexp {^BUFx} [[$inst getMaster] getName]]
+    && [regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]}]
+}
+proc reaches_gate_enable {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+      return 1
+    }
+    if {$depth > 0 && [regexp {^BUFx} [$master getName]]
+        && [reaches_gate_enable [[[$iterm getInst] findITerm Y] getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set hold_chains {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set chain {}
+  set current $net
+  while {[llength [$current getITerms]] == 1} {
+    set inst [[lindex [$current getITerms] 0] getInst]
+    if {![is_hold_buffer $inst]} {
+      break
+    }
+    lappend chain [$inst getName]
+    set current [[$inst findITerm Y] getNet]
+  }
+  if {[llength $chain] && [reaches_gate_enable $current 3]
+      && [llength [get_cells $chain]] == [llength $chain]} {
+    lappend hold_chains [list $net $chain]
+  }
+}
+# The input buffer then drives the top's wire straight into the gate, and
+# a BUFx2 took 38.5 ps there in FL9, so it is sized up.
+set hold_removed 0
+set enable_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+foreach entry $hold_chains {
+  lassign $entry net chain
+  remove_buffers {*}$chain
+  incr hold_removed [llength $chain]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^input[0-9]+$} [$inst getName]] && [regexp {^BUFx(2|3)_} [[$inst getMaster] getName]]} {
+      $inst swapMaster $enable_buffer
+    }
+  }
+  puts $handle "hold chain behind [[lindex [$net getBTerms] 0] getName] ahead of a clock gate enable, [llength $chain] buffers removed"
+}
+utl::info FLW 98 "eco: [llength $hold_chains] hold chains ahead of clock gate enables, $hold_removed buffers removed"
+
 if {$keep_guides} {
   global_route -start_incremental -allow_congestion -congestion_iterations 5
+  # the port nets changed before the incremental route began, so each is
+  # connected again to get a new guide
+  foreach entry $hold_chains {
+    set net [lindex $entry 0]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
 }
 
 # write mask trees
@@ -298,7 +386,7 @@ foreach root $select_roots {
       incr sum_x [lindex $sink 1]
       incr sum_y [lindex $sink 2]
     }
-    set load_pins [get_pins [lmap sink $group {lindex $sink 0}]]
+    set load_pins [pins_by_name [lmap sink $group {lindex $sink 0}]]
     set select_net [get_nets -of_objects [lindex $load_pins 0]]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $select_net -load_pins $load_pins \
       -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
@@ -406,7 +494,7 @@ foreach net [$block getNets] {
 set group_index 0
 foreach group $late_groups {
   lassign $group net_name pins iterms x y worst
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pins] \
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [pins_by_name $pins] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name late_clock_buffer$group_index -net_name late_clock_net$group_index
   [[lindex $iterms 0] getNet] setSigType CLOCK
@@ -498,7 +586,7 @@ dict for {group rows} $early_groups {
     incr sum_x $x
     incr sum_y $y
   }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [lmap row $rows {format %s/CLK [lindex $row 0]}]] \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [pins_by_name [lmap row $rows {format %s/CLK [lindex $row 0]}]] \
     -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $rows]}]] \
       [ord::dbu_to_microns [expr {$sum_y / [llength $rows]}]]] \
     -buffer_name early_clock_buffer$early_index -net_name early_clock_net$early_index
@@ -523,7 +611,19 @@ set wire_margin [expr {$design eq "khiva_oc" ? 40 : 20}]
 set hold_margin [expr {$keep_guides ? 15 : 30}]
 repair_design -slew_margin $wire_margin -cap_margin $wire_margin -max_wire_length 200 -max_utilization 70
 repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 70
+# the port nets of those chains stay bare, so that the hold repair delays
+# the branches behind the input buffer and not the gate's enable
+set bare_nets {}
+foreach entry $hold_chains {
+  lappend bare_nets [get_nets [[lindex $entry 0] getName]]
+}
+if {[llength $bare_nets]} {
+  set_dont_touch $bare_nets
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
+if {[llength $bare_nets]} {
+  unset_dont_touch $bare_nets
+}
 
 # only new and resized cells move in legalisation
 set locked {}

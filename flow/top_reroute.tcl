@@ -9,6 +9,21 @@ foreach net [$block getNets] {
 # the repair worked from stay close to those after the reroute; left free,
 # 9.7 of 13.5 mm went up to M6 and M7 (E12).
 set_routing_layers -signal M2-$top_layer -clock M4-M5
+
+# The floorplan's keep-out bands along the uniform macros' south and north
+# edges left their east and west edges bare, and the router ended M2 wires
+# 13 nm from u_sram0's obstruction there (3 markers in E17 and in E19, at
+# x = 261.36 and 278.08 um). The same 0.2 um band goes along those edges on
+# M1 to M3, inside the macros' 1 um placement halo.
+set band [ord::microns_to_dbu 0.2]
+foreach name {u_uniform/u_sram0/u_macro u_uniform/u_sram1/u_macro} {
+  set box [[$block findInst $name] getBBox]
+  foreach layer_name {M1 M2 M3} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]
+  }
+}
 pin_access
 # The router weighs layer resistance for the worst tenth of the nets.
 # Without it the top's nets across the partition row climbed the channels
@@ -30,7 +45,9 @@ foreach inst [$block getInsts] {
   dict set before_second [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
+# With a margin of 10% the detailed route still left 4 pins at SS up to 8%
+# over the slew limit (S20), so this repair keeps 20%.
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization 70
 repair_timing -setup -setup_margin 10 -max_utilization 70
 repair_timing -hold -hold_margin 20 -max_utilization 70 -max_buffer_percent 5
 set locked {}
