@@ -451,11 +451,17 @@ $(HANDOFF)/%.func.sdc $(HANDOFF)/%.shift.sdc: $(HANDOFF)/%.v ;
 # the top's timing views and abstract, one session a corner
 HANDOFF_VIEWS_ENV = IN_DB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef PART_DIR=$(PART)/abstract $(HANDOFF_ENV)
 
-$(HANDOFF)/inputs/khiva_oc_views.route.md5: $(HANDOFF)/khiva_oc.func.sdc $(TOP)/6_final.odb $(TOP)/6_final.spef $(PART_VIEWS) $(COMMON) flow/handoff_views.tcl FORCE
+# the input checks timed again with the derates, as for the partition
+top_view_checks = $(call run,12_handoff_checks_$(1),$(TOP),env VIEW_DIR=$(HANDOFF) CORNER=$(1) SDC_FILE=$(TOP_SDC) $(HANDOFF_VIEWS_ENV),$(OPENROAD) flow/view_checks.tcl)
+
+$(HANDOFF)/inputs/khiva_oc_views.route.md5: $(HANDOFF)/khiva_oc.func.sdc $(TOP)/6_final.odb $(TOP)/6_final.spef $(PART_VIEWS) $(TOP_CONSTRAINTS) $(COMMON) flow/handoff_views.tcl flow/view_checks.tcl FORCE
 $(HANDOFF)/khiva_oc.lef: $(HANDOFF)/inputs/khiva_oc_views.route.md5
 	$(call run,12_handoff_ss,$(TOP),env CORNER=ss $(HANDOFF_VIEWS_ENV),$(OPENROAD) flow/handoff_views.tcl)
+	$(call top_view_checks,ss)
 	$(call run,12_handoff_tt,$(TOP),env CORNER=tt $(HANDOFF_VIEWS_ENV),$(OPENROAD) flow/handoff_views.tcl)
+	$(call top_view_checks,tt)
 	$(call run,12_handoff_ff,$(TOP),env CORNER=ff $(HANDOFF_VIEWS_ENV),$(OPENROAD) flow/handoff_views.tcl)
+	$(call top_view_checks,ff)
 
 $(HANDOFF)/khiva_oc.%.lib: $(HANDOFF)/khiva_oc.lef ;
 
