@@ -252,13 +252,14 @@ views leave the driving cell out.
 Flat slack
 ----------
 
-The flat run on S19 and S20 (FL9) times the final netlists and extracted
+The flat run on S21 and S22 (FL10) times the final netlists and extracted
 parasitics of both levels in one session a corner and mode, with propagated
-clocks and each partition's parasitics read into its instance. S19 is the
-partition's sign-off run on E18, whose repair stage put select trees in
-place of the crossbar's repeater chains. S20 is the top's sign-off run on
-its repaired database of E19 (route DT9), whose global routes cross the
-partitions on M7. E19 has a port buffer on every port. Those of the ``opd_`` and ``wb_`` ports over the
+clocks and each partition's parasitics read into its instance. S21 is the
+partition's sign-off run on E20, whose repair stage put select trees in
+place of the crossbar's repeater chains and took the hold buffers off the
+write-back valid inputs' shared path. S22 is the top's sign-off run on
+its repaired database of E21 (route DT9), whose global routes cross the
+partitions on M7. E21 has a port buffer on every port. Those of the ``opd_`` and ``wb_`` ports over the
 partitions sit in the 5 um strip between the partitions and the north
 edge, and those of the ``ldret_out_`` ports just south of the partitions.
 The figures below are from the ``func`` mode, and the design does not yet
@@ -277,86 +278,85 @@ have typical-only timing models.
      - FF hold (ps)
    * - ``rd_*``
      - top to partition
-     - +164.8
-     - +226.2
-     - +536.1
-     - +75.9
+     - +172.9
+     - +200.9
+     - +512.4
+     - +68.9
    * - ``disp_*``
      - top to partition
-     - +29.2
-     - +130.2
-     - +402.5
-     - +57.8
+     - +16.1
+     - +137.4
+     - +392.4
+     - +59.9
    * - ``wr_*``
      - top to partition
-     - +6.4
-     - +197.3
-     - +348.1
-     - +84.4
+     - +22.2
+     - +191.9
+     - +384.7
+     - +79.7
    * - ``hold_*``
      - top to partition
-     - +7.7
-     - +190.8
-     - +361.3
-     - +91.4
+     - -3.2
+     - +194.5
+     - +337.5
+     - +94.4
    * - ``rst_n``
      - top to partition
-     - +256.8
-     - +206.2
-     - +562.0
-     - +71.4
+     - +262.0
+     - +179.2
+     - +550.2
+     - +59.2
    * - ``uni_*``
      - top to partition
-     - +47.9
-     - +211.1
-     - +312.8
-     - +88.2
+     - +69.1
+     - +201.5
+     - +310.4
+     - +92.7
    * - ``xchg_ret_*``
      - top to partition
-     - +7.6
-     - +163.5
-     - +306.5
-     - +62.2
+     - -16.3
+     - +162.9
+     - +289.8
+     - +55.4
    * - ``xchg_out_data``
      - partition to top
-     - +63.0
-     - +143.6
-     - +309.1
-     - +83.7
+     - +26.2
+     - +153.6
+     - +301.5
+     - +89.1
    * - ``opd_data``
      - partition to top port
-     - +192.9
-     - +96.7
-     - +423.7
-     - +39.3
+     - +219.9
+     - +93.5
+     - +432.5
+     - +37.5
    * - ``wb_*``
      - top port to partition
-     - -47.9
-     - +75.2
-     - +167.3
-     - +20.3
+     - +49.1
+     - +78.8
+     - +217.2
+     - +23.6
 
 The run reports no slack per group for ``scan_*``. Its worst boundary setup
-in the ``shift`` mode is +6,924.9 ps at SS and +7,126.7 ps at FF, from
+in the ``shift`` mode is +6,921.4 ps at SS and +7,125.8 ps at FF, from
 ``u_part2`` to ``scan_out[26]`` and from ``u_part0`` to ``scan_out[8]``.
 Its worst boundary hold in either mode is on the ``wb_data`` paths above,
-so the scan ports' hold slack is at least +75.2 ps at SS and +20.3 ps at
+so the scan ports' hold slack is at least +78.8 ps at SS and +23.6 ps at
 FF.
 
 The run ends with "FLAT FAIL: 2 failures", both setup failures at SS in the
-``func`` mode on the write-back valid inputs. ``wb_*`` misses by 47.9 ps
-from ``wb_valid[1]`` to the enable of a write-back clock gate in
-``u_part0``, a path that the top's own sign-off run S20 reads at -47.5 ps
-on the partition's views, now that their input checks carry the derates
-and the input transition (FL8: -51.8 ps, against -14.0 ps in S18 on the
-views without them). Inside the top, ``wb_valid[1]`` to
-``u_wb_select/arrived[1]`` misses by 0.3 ps. Every other port group
-passes setup at SS, among them ``disp_*`` at +29.2 ps (FL8: -53.9 ps) and
-``xchg_ret_*`` at +7.6 ps (FL8: -34.2 ps), and the paths inside the
-partitions pass with +46.5 ps (FL8: -12.4 ps).
+``func`` mode. ``xchg_ret_*`` misses by 16.3 ps from
+``u_exchange/ret_entry[0]`` to ``u_part3/u_operand_out/opd_data[61]``, a
+path that the top's own sign-off run S22 reads at -19.7 ps at the
+partition's pin on its views. Inside the top, ``iss_pair[13]`` to
+``u_bank_sched/issue_ready`` misses by 3.3 ps, and ``hold_*`` reads
+-3.2 ps into ``u_part0``, which the script counts under the boundary
+failure. The write-back inputs pass at +49.1 ps (FL9: -47.9 ps), since the
+partition's clock gate enables no longer wait behind hold buffers, and the
+paths inside the partitions pass with +44.5 ps (FL9: +46.5 ps).
 
 Every hold check passes. The worst hold slack at FF in the ``func`` mode is
-+10.4 ps in a partition, +15.2 ps in the top and +20.3 ps across the
-boundary. The run reports 4 pins over their slew limit at SS and none at
++11.0 ps in a partition, +16.1 ps in the top and +23.6 ps across the
+boundary. The run reports 1 pin over its slew limit at SS and none at
 FF, which it does not judge, and its ``check_setup`` report has no line in
 any corner and mode.

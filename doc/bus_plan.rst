@@ -18,12 +18,13 @@ The text below reads stations and wires from the final databases of the
 partition's repair E11 (route D3, the same database as E9) and the top's
 repair E12 (route DT9), and slack from the flat run FL6 on S13 and S14, with
 extracted parasitics and propagated clocks, at SS and FF. The tables were
-generated again from the later databases E18 and E19 and from their flat
-run FL9 on S19 and S20, and where the two differ the tables hold the
-current figures. In FL9 every bus passes setup at SS except the write-back
-inputs (``wb_*``, -47.9 ps); the closest are the write commands (``wr_*``,
-+6.4 ps), the exchange return (``xchg_ret_*``, +7.6 ps) and the hold
-controls (``hold_*``, +7.7 ps).
+generated again from the later databases E20 and E21 and from their flat
+run FL10 on S21 and S22, and where the two differ the tables hold the
+current figures. In FL10 every bus passes setup at SS except the exchange
+return (``xchg_ret_*``, -16.3 ps into ``u_part3``), the hold controls
+(``hold_*``, -3.2 ps into ``u_part0``) and the issue input (``iss_*``,
+-3.3 ps inside the top); the write-back inputs, -47.9 ps in FL9, now read
++49.1 ps, and every bus meets setup at FF and hold at both corners.
 The bus figures are those of ``func`` mode. Slack on a path that starts or
 ends at a register file or a uniform memory is an estimate, because those
 macros have typical-only timing models.

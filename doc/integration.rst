@@ -219,22 +219,22 @@ during its own reset.
      - FF setup (ps)
      - FF hold (ps)
    * - ``ldret_in_*`` to station 1
-     - +27.4
-     - +82.2
-     - +246.3
-     - +36.2
+     - +65.8
+     - +62.1
+     - +262.5
+     - +32.3
    * - station 1 to station 2
-     - +174.4
-     - +52.6
-     - +458.8
-     - +26.6
+     - +252.2
+     - +38.0
+     - +530.2
+     - +16.1
    * - station 2 to ``ldret_out_*``
-     - +340.4
-     - +77.1
-     - +408.7
-     - +33.2
+     - +324.8
+     - +98.1
+     - +408.9
+     - +42.1
 
-The slacks are from the flat run on S19 and S20 (FL9), against the 400 ps
+The slacks are from the flat run on S21 and S22 (FL10), against the 400 ps
 budgets above. The output buffers stand just south of the partitions,
 straight below their ports, and most of the output nets cross the
 partitions on M7. The others, at the partitions' outer edges, take the
@@ -254,8 +254,8 @@ stand, has two M6 straps of its own, joined to its rails by short M5 straps
 between the groups of north pins. Each partition has an M7 strap of each
 net within 1 um of its centre line.
 
-Sign-off run S20 estimates 329.2 mW at TT (0.7 V) on the bench's workload
-of 2,025 ns, counting each partition at the 75.9 mW of its own run S19. Of
+Sign-off run S22 estimates 329.2 mW at TT (0.7 V) on the bench's workload
+of 2,025 ns, counting each partition at the 75.9 mW of its own run S21. Of
 the partition's figure, 56.5 mW is in the eight register files as their
 typical-only Liberty gives it, 3.9 mW in the clock network and 1.2 mW is
 leakage (S11, on the database of E9, before the register file straps). The
@@ -265,11 +265,12 @@ are typical-only.
 Each register file has M5 straps of its own every 1.8 um, joined to its M4
 rails and to the partition's M6 straps, except over its lowest 8 um, where
 the partition's inputs cross the macro row. The partition's static drop is
-0.487% on VSS and 0.363% on VDD against its 0.5% share (S19; 0.854% in S13
-without the straps). The top's is 1.58% on VSS and 1.23% on VDD against its
-2.0% share (S20), worst at the supply points of ``u_part2`` and
-``u_part3``. The summed drop is 2.065% on VSS and 1.591% on VDD, within the
-2.5% limit (``make targets`` on S19 and S20).
+0.552% on VSS, over its 0.5% share, and 0.360% on VDD (S21; 0.487% in S19
+and 0.854% in S13 without the straps), worst at the pair of register file
+clock buffers at a bank channel's mouth. The top's is 1.58% on VSS and
+1.23% on VDD against its 2.0% share (S22), worst at the supply points of
+``u_part2`` and ``u_part3``. The summed drop is 2.129% on VSS and 1.588% on
+VDD, within the 2.5% limit (``make targets`` on S21 and S22).
 
 Scan
 ----
@@ -323,12 +324,13 @@ Hand-off views
      - the core's floorplan, pin access and routing
    * - Liberty SS, TT, FF
      - timing model of the block at each corner, and of the partition
-     - the core's timing with the block as a black box. The partition's
-       input setup and hold checks are tables of the input transition (20,
-       100 and 300 ps) timed with the 5% derates; the block's own input
-       checks are the single values that ``write_timing_model`` gives, at an
-       ideal input edge and without the derates, so they are optimistic by
-       up to the derate of the paths behind each input
+     - the core's timing with the block as a black box. The input setup
+       and hold checks of both views are tables of the input transition
+       (20, 100 and 300 ps) timed with the 5% derates against the clock
+       that each input's checks name. The resets ``rst_n`` and ``presetn``,
+       whose checks name two clocks or lie under a ``set_max_delay``, keep
+       the single values that ``write_timing_model`` gives, at an ideal
+       input edge and without the derates
    * - Netlists with scan
      - Verilog of ``khiva_oc`` and ``khiva_part`` after scan stitching
      - gate-level simulation with the kit's cell models and the project's behavioural SRAM models, LVS, test pattern generation
@@ -342,12 +344,12 @@ Hand-off views
 Status and limits
 -----------------
 
-The design is not signed off. The partition's sign-off run S19 leaves
-setup open (-1.8 ps), and the top's S20 leaves setup, port skew, slew at 4
-pins and three router markers open. The flat run on S19 and S20 (FL9)
-meets hold at SS and FF and setup at FF, and misses setup at SS only on the
-write-back valid inputs, by 47.9 ps into ``u_part0`` and by 0.3 ps inside
-the top. The misses still pending are listed, each with its
+The design is not signed off. The partition's sign-off run S21 leaves its
+static drop open (0.552% on VSS), and the top's S22 leaves setup (-19.7 ps
+at SS), slew at one pin and one router marker open. The flat run on S21
+and S22 (FL10) meets hold at SS and FF and setup at FF, and misses setup at
+SS on the exchange return into ``u_part3`` by 16.3 ps and inside the top by
+3.3 ps. The misses still pending are listed, each with its
 figure and cause, under Status in the Khiva-OC README.
 
 The following were not checked:
@@ -355,7 +357,7 @@ The following were not checked:
 - the block's static drop with the partitions' current (see Power)
 - the static drop with the core's own feed points on the M9 straps
 - the SRAMs' internals, which have neither layout nor a slow or fast timing view
-- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S18, S20) and 36 of the partition's 168 (S17, S19)
+- most of the layout by DRC, because the deck ran on 279 of the top's 1,392 windows (S20, S22) and 36 of the partition's 168 (S19, S21)
 - antennas, for which the kit has no rules
 - timing through the clock gates in the ``shift`` mode, because with ``scan_en`` high OpenSTA passes no rising edge through the kit's clock-gate view, so a plain session reports the gated registers as unconstrained
 - test patterns and fault coverage, since no patterns were generated

@@ -1464,6 +1464,72 @@ routing. Area is the standard-cell area in the placed database.
      - 
      - 
      - 
+   * - X20
+     - khiva_part
+     - D4's routed database, scratch session, the repair stage's hold chain step only
+     - timing only
+     - +156.6 (SS, the result clock gate enable from wb_valid[1]; E18: +76.4)
+     - 
+     - -4.0 (FF, the valid register before hold repair)
+     - 
+     - 
+     - 
+     - 
+   * - E20
+     - khiva_part
+     - ffca10b on D4
+     - repair with select trees and hold chains, kept guides, detailed route, finish, views, GDS
+     - +1.0 (extracted, SDC read after the SPEF)
+     - 0
+     - +5.7 (FF)
+     - not reported
+     - 0 markers
+     - 54,280
+     - 62.2%
+   * - S21
+     - khiva_part
+     - ffca10b on E20
+     - signoff
+     - +1.5
+     - 0
+     - +6.7 (FF)
+     - 
+     - drc and lvs pass, 0 router markers
+     - 
+     - 
+   * - E21
+     - khiva_oc
+     - ffca10b on DT9, views of E20
+     - repair, routed again, second repair, finish, views, GDS
+     - -19.7 (extracted, SDC read after the SPEF)
+     - -31
+     - +16.1 (FF)
+     - not reported
+     - 1 router marker
+     - 49,654
+     - 52.4%
+   * - S22
+     - khiva_oc
+     - c984ff0 on E21, views of E20
+     - signoff
+     - -19.7
+     - -31
+     - +16.1 (FF)
+     - 
+     - drc passes, 1 router marker
+     - 
+     - 
+   * - FL10
+     - both
+     - S21 and S22
+     - flat timing, extracted
+     - -16.3 (SS, boundary); -3.3 (SS, top); +44.5 (SS, partition)
+     - not reported
+     - +11.0 (FF)
+     - 
+     - 
+     - 
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -1501,5 +1567,6 @@ The records below give the reports' own lines, the cause and the fix.
    g26_register_file_straps_and_top_clocks
    e15_repair_estimates_and_kept_guides
    e18_select_trees_and_view_checks
+   e20_hold_chains_and_named_pins
 
-Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E19 and E18) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.
+Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E21 and E20) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.

@@ -10,52 +10,51 @@ the register file and carries the L1 load-return bus from south to north in
 two cycles. The design is a top level, `khiva_oc`, and four copies of one
 hardened partition, `khiva_part`, each serving four lanes.
 
-![khiva_part after detailed routing and repair (run E18): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
+![khiva_part after detailed routing and repair (run E20): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
 The design is **not signed off**. Both levels are routed and repaired: the
-partition with no router marker (E18), the top with three (E19). In the flat
-run across both levels with extracted parasitics, on the sign-off runs S19
-and S20 (FL9), every hold check passes at SS and FF, every setup check
-passes at FF and every path inside the partitions passes at SS; at SS setup
-misses only on the write-back valid inputs, by 47.9 ps into a clock gate's
-enable in `u_part0` and by 0.3 ps inside the top. The partition's own
-sign-off run (S19) passes every check except setup (-1.8 ps at SS on 3
-endpoints), and its static drop is within its 0.5% share (0.487%). The
-top's run (S20) passes hold at every corner, the clock slew limit and DRC,
-and ends `SIGNOFF OPEN`: it misses setup by 47.5 ps at SS on the same
-write-back valid inputs, port skew by 7.6 ps, the slew limit on 4 pins at
-SS, and has three router markers. Every miss stands in `signoff/pending`
-with its figure and cause.
+partition with no router marker (E20), the top with one (E21). In the flat
+run across both levels with extracted parasitics, on the sign-off runs S21
+and S22 (FL10), every hold check passes at SS and FF, every setup check
+passes at FF and every path inside the partitions passes at SS (+44.5 ps);
+at SS setup misses on the exchange return into `u_part3` by 16.3 ps across
+the boundary and on an issue input by 3.3 ps inside the top. The
+partition's own sign-off run (S21) passes setup (+1.5 ps at SS) and every
+other check except its static drop, 0.552% on VSS against its 0.5% share.
+The top's run (S22) passes hold, port skew (32.4 ps), clock slew, DRC and
+its drop, and misses setup by 19.7 ps at SS on 3 endpoints, the slew limit
+on one pin by 1.3 ps, and has one router marker. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -47.9 ps across the boundary (a write-back valid input to a clock gate in `u_part0`), -0.3 ps in the top (the same input), +46.5 ps in the partitions; setup at FF met; hold met at SS and FF (+10.4 ps at FF) | FL9, `make flat-timing` on S19 and S20 |
-| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -1.8 ps (SS, 3 endpoints), hold +10.4 ps (FF) | S19, 1d34c9a on E18 |
-| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | +17.6 ps, +9.8 ps, with the SDC read before the wires; -2.3 ps and +10.4 ps with it read after them (X19) | E18, 0163410 |
+| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -16.3 ps across the boundary (the exchange return into `u_part3`), -3.3 ps in the top (an issue input), +44.5 ps in the partitions; setup at FF met; hold met at SS and FF (+11.0 ps at FF) | FL10, `make flat-timing` on S21 and S22 |
+| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup +1.5 ps (SS), hold +6.7 ps (FF) | S21, ffca10b on E20 |
+| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | +1.0 ps, +5.7 ps, with the SDC read after the wires | E20, ffca10b |
 | Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -52.6 ps, 0.0 ps; overflow 6 | G26, e30e199 |
-| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -47.5 ps (SS, 5 endpoints, all from the write-back valid inputs to `u_part0`, `u_part3` and `u_part1`, on views with derated input checks); hold met at every corner (+12.2 ps at FF) | S20, 80f9b3a on E19 with E18's views |
-| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -64.4 ps, +15.2 ps | E19, 1d34c9a |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -19.7 ps (SS, 3 endpoints: the exchange return into `u_part3`, an issue input, a hold select into `u_part0`); hold met at every corner (+16.1 ps at FF) | S22, c984ff0 on E21 with E20's views |
+| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -19.7 ps, +16.1 ps, with the SDC read after the wires | E21, ffca10b |
 | Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -283.0 ps, -41.0 ps; overflow 0 | GT9, 015b0c1 with G21's views |
-| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (25.8 ps, clock slew 28.7 ps, S19); top clock slew passes (28.5 ps), port skew 57.6 ps at SS, 136 registers over (S20; S18: 50.3 ps, 7 over) | S19, S20 |
-| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (S19); top 4 pins at SS, worst 0.345 ns at a repeater input, none at TT and FF (S20; S18: 8 at SS and 1 at TT) | S19, S20 |
-| A buffer or pad at every port | every port that switches | passes at both levels | S19, S20 |
-| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S19); top 3 M2 markers at a uniform memory's pin edges, drc and lvs pass (E19, S20) | S19, S20 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.487% VSS, 0.363% VDD (S19); top 1.58% VSS, 1.23% VDD (S20); summed 2.065% VSS, 1.591% VDD | S19, S20, `make targets` |
-| Partition power, workload | estimate | 75.9 mW at TT | S19 |
-| Block power, workload | estimate | 329.2 mW at TT, each partition counted at its own 75.9 mW (S19) | S20 |
+| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (26.7 ps, clock slew 28.6 ps, S21); top passes (32.4 ps, clock slew 27.6 ps, S22; S20: 57.6 ps) | S21, S22 |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (S21); top 1 pin at SS, 0.3213 ns at a repeater input, none at TT and FF (S22; S20: 4 at SS) | S21, S22 |
+| A buffer or pad at every port | every port that switches | passes at both levels | S21, S22 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S21); top 1 M4 marker at a uniform memory's west edge, drc and lvs pass (E21, S22) | S21, S22 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.552% VSS (fails its share), 0.360% VDD (S21); top 1.58% VSS, 1.23% VDD (S22); summed 2.129% VSS, 1.588% VDD | S21, S22, `make targets` |
+| Partition power, workload | estimate | 75.9 mW at TT | S21 |
+| Block power, workload | estimate | 329.2 mW at TT, each partition counted at its own 75.9 mW (S21) | S22 |
 | Partition register clock insertion | as low as the tree allows | 137.4 ps (register file read clocks) to 403.1 ps at SS; mean register arrival 344.7 ps (S8); 297.9 ps of latency in E18's views | E7, S8, E18 |
-| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S19 and S20 |
-| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S19 and S20 |
-| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S19 |
-| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S19 |
-| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S19 |
-| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S19 |
+| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S21 and S22 |
+| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S21 and S22 |
+| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S21 |
+| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S21 |
+| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S21 |
+| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S21 |
 | Partition utilization at floorplan | 48% | 47.9% cells and macros as synthesized (135 x 117.72 um); 46.5% once the synthesis buffers are removed, which `make targets` fails against 48% +- 0.5 point | G21, `make targets` |
-| Partition outline | at most 16,000 um2 | 15,892 um2 | S19 (goals) |
-| SLVT share of cells | at most 28% | 11.5% partition, 4.2% top, 10.4% of both levels | `make targets` on E18 and E19 |
-| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S19 |
+| Partition outline | at most 16,000 um2 | 15,892 um2 | S21 (goals) |
+| SLVT share of cells | at most 28% | 11.5% partition, 4.1% top, 10.3% of both levels | `make targets` on E20 and E21 |
+| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S21 |
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
 
@@ -71,40 +70,57 @@ Closed: the specification, plan and design review; the reference model, the
 RTL of both levels and the bench (all twelve runs pass at both levels);
 sizing at five collector entries; constraints by level and mode; the flow of
 both levels to GDS with a repair stage on each routed database; a buffer at
-every port; hold in both levels' sign-off runs and in the flat run; slew at
-the partition; the static drop at both levels, each within its share, and
-summed; the clock slew at both levels; the load-return output across the
-partitions on M7; at the partition, every sign-off check except slack
-(S19); at the top, every check except slack, clocks, electrical, routing and
-levels (S20, `SIGNOFF OPEN`); the scan shift and four-state simulations of
-both final databases (8 and 38 chains, no unknown control output, E18 and
-E19); the hand-off views of E18 and E19 (`make handoff`); CI.
+every port; hold in both levels' sign-off runs and in the flat run; setup
+and slew at the partition (S21); port skew and clock slew at both levels;
+the top's static drop within its share; the write-back inputs in the flat
+run (FL10: +49.1 ps, FL9: -47.9 ps); the load-return output across the
+partitions on M7; at the partition, every sign-off check except ir (S21);
+at the top, every check except slack, electrical, routing and levels (S22);
+the scan shift and four-state simulations of both final databases (8 and 38
+chains, no unknown control output, E20 and E21); CI.
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
-- Setup on the write-back valid inputs: -47.9 ps at SS across the boundary
-  and -0.3 ps in the top in the flat run (FL9), -47.5 ps in the top's own
-  run (S20). Each input feeds all four partitions along the strip above
-  them, the top spends about 110 ps on it where the partition's budget
-  allows 40 ps, and inside the partition the bit enables a clock gate
-  through two hold buffers. The fix is in the partition's budget and path,
-  which means building the partition again.
-- Setup in the partition, -1.8 ps at SS on 3 endpoints (S19). The flow's
-  own extraction read +17.6 ps, because its sessions read the SDC before
-  the extracted wires; the repair and finish stages now read it again after
-  them (b6b313d), which no run has used yet.
-- Port skew at the top, 57.6 ps at SS against 50 ps (S20; S18: 50.3 ps):
-  the early port registers' clock buffers that the repair stage reported
-  are not in the final database, and why was not traced.
-- Slew at the top: 4 pins at SS (S20; S18: 8 at SS and 1 at TT).
-- Three router markers at the top, all M2 spacing at the pin edges of a
-  uniform memory (E19, S20).
+- Setup at SS in the flat run: -16.3 ps on the exchange return from
+  `u_exchange/ret_entry[0]` into `u_part3`, -3.2 ps on `hold_*` into
+  `u_part0` and -3.3 ps from `iss_pair[13]` inside the top (FL10); the
+  top's own run reads -19.7, -5.3 and -5.8 ps on the same paths (S22). The
+  top's second repair read +4.6 ps on its global route's wires, and the
+  detailed route took the rest.
+- The partition's static drop on VSS, 0.552% against 0.5% (S21; S19:
+  0.487%), at the pair of register file clock buffers that the clock tree
+  stage stacks at each bank channel's mouth. The summed drop of both levels
+  stays within 2.5% (`make targets`).
+- Slew at the top: one pin at 0.3213 ns at SS (S22).
+- One router marker at the top, M4 spacing at a uniform memory's west edge
+  (E21, S22).
 - Partition utilization at floorplan (46.5% against 48% +- 0.5 point) and
   the flat clock spread (`make targets`).
 - Release 1.0: no `make signoff` from a clean checkout has been run, and
-  nothing is signed off. The build folder's databases were made by commits
-  0163410 and 1d34c9a; the repair and finish stages changed after them
-  (b6b313d), so the next `make` runs both levels' repair stages again.
+  nothing is signed off.
+
+Changes since S20 (records X20 to FL10 in
+`runs/e20_hold_chains_and_named_pins.rst`):
+
+- The repair stage removes hold buffers that sit between an input port and
+  its input buffer when the port also reaches a clock gate's enable, and
+  keeps the hold repair off that port's net. The result clock gates'
+  enables gained 77 ps in the partition (E18: +76.4 ps, E20: +153.9 ps at
+  SS), and the write-back inputs went from -47.9 to +49.1 ps in the flat
+  run (FL9, FL10) and from -47.5 ps to passing in the top's run.
+- The repair stage finds pins one name at a time. A list of names with
+  escaped bus brackets had matched no pin, so E19's 24 early port register
+  buffers were never inserted; with them the top's port skew went from 57.6
+  to 32.4 ps (S20, S22).
+- The top's reroute keeps wires 0.2 um off the uniform macros' east and
+  west edges on M1 to M3 (router markers 3 to 1) and repairs slew on the
+  global route's wires with a 20% margin (slew pins 4 to 1).
+- With the SDC read again after the extracted wires (b6b313d), the repair
+  and finish stages now agree with sign-off within 0.5 ps at the partition
+  (E20 +1.0 ps, S21 +1.5 ps) and to 0.1 ps at the top (E21 and S22,
+  -19.7 ps).
+- The top's hand-off Liberty now carries the derated input check tables
+  too, each input timed against the clock that its checks name.
 
 Changes since S18 (records X13 to FL9 in
 `runs/e18_select_trees_and_view_checks.rst`):
@@ -392,10 +408,11 @@ again, with layer resistance weighed for the most critical nets and its
 clock nets held to M4 and M5, since its detailed route among kept guides
 did not converge (E16), and repairs once more on the global route's wires
 (`flow/top_reroute.tcl`). Every wire is routed again in detail (records E2,
-E3, X9, E15 and E18 in `runs/`). The routed partition's views have their
-input setup and hold checks timed again with the derates, as tables of the
-input transition (`flow/view_checks.tcl`), because `write_timing_model`
-leaves the derates and the input slew out of them. The partition's register file straps are a stage of their
+E3, X9, E15 and E18 in `runs/`). The routed partition's views and the top's
+hand-off views have their input setup and hold checks timed again with the
+derates, as tables of the input transition (`flow/view_checks.tcl`),
+because `write_timing_model` leaves the derates and the input slew out of
+them. The partition's register file straps are a stage of their
 own between its clock tree and its global route. The LEFs of the placed
 and the routed partition must be identical, and the build stops if they are
 not.
