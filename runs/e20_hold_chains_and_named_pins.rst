@@ -238,6 +238,13 @@ It also shows the partitions' own register clock mean at SS 14.7 to
 15.5 ps above the 297.0 ps that the routed views give (8.7 to 9.4 ps at
 FF), which the top's tree does not see.
 
+``make handoff`` then wrote every view from E20 and E21. Because
+``flow/view_checks.tcl`` had changed (c984ff0), it first wrote the
+partition's routed views again, and all three came out byte-identical, so
+the top's stages did not run again. The top's Liberty at SS, TT and FF got
+7,236 derated input checks each; ``rst_n`` and ``presetn`` keep their
+scalars.
+
 What was not done
 -----------------
 

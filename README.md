@@ -77,7 +77,9 @@ run (FL10: +49.1 ps, FL9: -47.9 ps); the load-return output across the
 partitions on M7; at the partition, every sign-off check except ir (S21);
 at the top, every check except slack, electrical, routing and levels (S22);
 the scan shift and four-state simulations of both final databases (8 and 38
-chains, no unknown control output, E20 and E21); CI.
+chains, no unknown control output, E20 and E21); the hand-off views of E20
+and E21 (`make handoff`), the top's Liberty now with derated input check
+tables at each corner (7,236 checks each); CI.
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
