@@ -6,8 +6,8 @@ short on its ``wb_valid`` inputs with a port skew of 57.6 ps, 4 slew pins
 and 3 router markers, and the flat run 47.9 ps short on the same inputs.
 This series changed the repair stage at both levels and the top's reroute,
 ran the partition's repair stage again on D4 and the top's on DT9 with the
-new partition's views, and ran sign-off at both levels and the flat run. All runs are at eight threads
-unless a row says otherwise.
+new partition's views, and ran sign-off at both levels and the flat run.
+All runs are at eight threads unless a row says otherwise.
 
 Causes and changes
 ------------------
@@ -115,10 +115,11 @@ The slack row was removed. The worst drop is where it has been since S15
 (0.499% at ``clkbuf_regfile_5``): at the pair of register file clock
 buffers that the clock tree stage places at each bank channel's mouth,
 one above the other in an N and an FS row, so that both draw their ground
-current from the same point of one M1 rail. The cells within 6 um of that
-point are the same 70 as on D4 apart from four inverters swapped to SLVT,
-and the total power is unchanged, so the 0.065 point comes from the
-workload's activity on the new netlist at a point that had no margin. The
+current from the same point of one M1 rail. The cells in a 12 by 6 um box
+around that point are the same 70 as on D4 apart from four inverters
+swapped to SLVT, and the total power is unchanged, so the 0.065 point most
+likely comes from the workload's activity on the new netlist at a point
+that had no margin; the per-instance power was not compared. The
 fix belongs to the clock tree stage (the pair side by side, or apart on
 the rail), which needs the partition's tree, routing and repair again; it
 was not made in this series. Scan shift (8 chains) and the four-state
