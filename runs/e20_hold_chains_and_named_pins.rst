@@ -71,7 +71,10 @@ estimated +4.8 ps and +15.0 ps. The detailed route converged to no marker
 (peak 21.4 GB, 40 minutes), and the stage took 47 minutes. The finish
 stage's extraction reads +1.0 ps at SS and +5.7 ps of hold at FF; with the
 SDC read after the wires it now agrees with sign-off within 0.5 ps (E18:
-+17.6 ps against -1.8 ps).
++17.6 ps against -1.8 ps). A scratch session on E20's final database and
+SPEF reads the result gate's enable from ``wb_valid[1]`` at +153.9 ps at SS
+(E18: +76.4 ps); the port drives only its BUFx4f, and the valid register
+has +17.4 ps of hold at FF behind three hold buffers on its own branch.
 
 S21 (``signoff run --record -j 6``, 19 minutes):
 

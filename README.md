@@ -108,7 +108,7 @@ Changes since S20 (records X20 to FL10 in
   its input buffer when the port also reaches a clock gate's enable, and
   keeps the hold repair off that port's net. The result clock gates'
   enables gained 77 ps in the partition (E18: +76.4 ps, E20: +153.9 ps at
-  SS), and the write-back inputs went from -47.9 to +49.1 ps in the flat
+  SS, scratch sessions on their final databases), and the write-back inputs went from -47.9 to +49.1 ps in the flat
   run (FL9, FL10) and from -47.5 ps to passing in the top's run.
 - The repair stage finds pins one name at a time. A list of names with
   escaped bus brackets had matched no pin, so E19's 24 early port register
