@@ -52,10 +52,12 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 
 # rst_n and presetn are asynchronous and drive only the clears of reset synchronizers, which assert
-# at once and release on the second edge. Their paths to the clears are bounded to one clk period.
+# at once and release on the second edge. Their paths are bounded to one clk period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# removal is not checked, because every synchronizer releases on its own clock
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# removal is not checked at the synchronizers' clears, because each synchronizer releases on its
+# own clock. Any other path from a reset port keeps its hold check, so that it is found.
+set reset_clears [get_pins {u_rst_sync/*/RESETN u_prst_sync/*/RESETN u_apb_regs/u_core_sync/*/RESETN}]
+set_false_path -hold -from [get_ports {rst_n presetn}] -to $reset_clears
 
 # clock crossings. Scan inputs are left out, because in shift both clocks come from the tester in
 # phase and a chain link between the domains must keep its setup and hold checks. Scan enables are

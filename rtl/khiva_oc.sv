@@ -152,6 +152,7 @@ module khiva_oc
   oc_bank_sched u_bank_sched (
     .clk                  (clk),
     .rst_n                (top_rst_n),
+    .core_sync_n          (core_sync_n),
     .scan_en              (scan_en),
     .accept               (accept),
     .offer_double_shuffle (offer_double_shuffle),
@@ -207,7 +208,6 @@ module khiva_oc
   oc_uniform u_uniform (
     .clk          (clk),
     .rst_n        (top_rst_n),
-    .core_sync_n  (core_sync_n),
     .grant_read   (grant_read),
     .grant_write  (grant_write),
     .grant_word   (grant_word),

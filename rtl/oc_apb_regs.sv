@@ -96,6 +96,9 @@ module oc_apb_regs
   logic [8:0]  uniform_address;
   logic [31:0] uniform_low;
   logic [31:0] uniform_high;
+  logic [8:0]  command_address;
+  logic [31:0] command_low;
+  logic [31:0] command_high;
 
   always_comb begin
     offset = apb_addr[APB_ADDR_W-1:2];
@@ -206,10 +209,16 @@ module oc_apb_regs
     end else if (req & ack_sync) begin
       done_data <= response;
     end
+    // the uniform word is copied at the edge where req rises, into flops
+    // that no reset clears, because presetn can clear the registers
+    // themselves at that edge
     if (access & handshake & ~ack_sync) begin
       command <= command_next;
       command_write <= apb_write;
       command_clear <= apb_wdata[0];
+      command_address <= uniform_address;
+      command_low <= uniform_low;
+      command_high <= uniform_high;
     end
   end
 
@@ -284,9 +293,9 @@ module oc_apb_regs
   );
 
   always_ff @(posedge uniform_clk) begin
-    uniform_write_memory <= uniform_address[0];
-    uniform_write_word <= {uniform_address[8:5], uniform_address[4:1]};
-    uniform_write_data <= {uniform_high, uniform_low};
+    uniform_write_memory <= command_address[0];
+    uniform_write_word <= {command_address[8:5], command_address[4:1]};
+    uniform_write_data <= {command_high, command_low};
   end
 
   // clk registers

@@ -3,6 +3,7 @@ module oc_bank_sched
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            core_sync_n,
   input  logic                            scan_en,
 
   // admission
@@ -330,7 +331,9 @@ module oc_bank_sched
       for (int m = 0; m < 2; m++) begin
         uni_read[m] <= |memory_entry_grant[m];
       end
-      uni_write <= write_block;
+      // no uniform write is granted once rst_n has fallen, so a write that
+      // the apb side reports as failed is never performed after the reset
+      uni_write <= write_block & {2{core_sync_n}};
       xchg_valid <= |exchange_granted;
     end
   end

@@ -3,7 +3,6 @@ module oc_uniform
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   core_sync_n,
 
   // grants registered at g
   input  logic [1:0]             grant_read,
@@ -29,11 +28,12 @@ module oc_uniform
   logic [1:0]       memory_write;
   logic [1:0][7:0]  memory_address;
 
-  // the write stops as soon as rst_n falls, so a write that the apb side
-  // reports as failed is not performed afterwards
+  // every macro input comes from a clk register, because the macros keep
+  // their words through reset and a reset between edges would break their
+  // setup and hold
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      memory_write[m] = grant_write[m] & core_sync_n;
+      memory_write[m] = grant_write[m];
       memory_enable[m] = grant_read[m] | memory_write[m];
       memory_address[m] = grant_write[m] ? write_word : grant_word[8*m +: 8];
     end

@@ -30,12 +30,12 @@ reason = "request and acknowledge of the four-phase handshake between pclk and c
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-reason = "presetn is asserted at once and released through the pclk side's two-flop reset synchronizer"
+reason = "presetn drives only the clears of the pclk side's reset synchronizer u_prst_sync, which asserts at once and releases on its second edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "rst_n is asserted at once and released through the two-flop reset synchronizers of the clk side and of the core ready flag on the pclk side"
+reason = "rst_n drives only the clears of two reset synchronizers, u_rst_sync on the clk side and u_apb_regs.u_core_sync on the pclk side, which assert at once and release on their second edge"
 
 [[crossing]]
 scheme = "reset"
@@ -44,8 +44,8 @@ reason = "the core's ready flag clears the pclk side's ready synchronizer at onc
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.command", "u_apb_regs.command_write", "u_apb_regs.command_clear", "u_apb_regs.uniform_address", "u_apb_regs.uniform_high", "u_apb_regs.uniform_low"]
-reason = "held by the pclk side while req is high, and captured on the clk side at start, which follows the synchronized req"
+from = ["u_apb_regs.command", "u_apb_regs.command_write", "u_apb_regs.command_clear", "u_apb_regs.command_address", "u_apb_regs.command_high", "u_apb_regs.command_low"]
+reason = "loaded by the pclk side at the edge where req rises, cleared by no reset and held while req is high, and captured on the clk side at start, which follows the synchronized req"
 
 [[crossing]]
 scheme = "qualified"
