@@ -85,6 +85,8 @@ proc tap_candidates {block} {
 # port; both leads also take most of the macros' 50 ps hold off the repair
 set lead(rclk) 50.0
 set lead(wclk) 15.0
+set rail_offset(rclk) -1
+set rail_offset(wclk) 1
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set taps [tap_candidates $block]
 set index 0
@@ -102,6 +104,10 @@ foreach bank $banks {
     }
     set x [expr {$x / [llength $pins]}]
     set y [expr {$y / [llength $pins]}]
+    # the read clock's buffer goes four rows below its pins' centre and the
+    # write clock's four rows above, because side by side in two rows the
+    # pair shares one ground rail point and its drop
+    set y [expr {$y + $rail_offset($name) * [ord::microns_to_dbu 1.08]}]
 
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_regfile_$index]
     set net [odb::dbNet_create $block clknet_regfile_$index]

@@ -11,7 +11,13 @@ read_constraints
 set block [ord::get_db_block]
 suppress_message PPL 70
 
-# size from the measured area
+# synthesis buffers
+# their trees know nothing of placement: in G19 one bank's exchange enable
+# ran through three of them, each driving ten loads over 100 um, to -158.7 ps
+# at global route, so repair builds the trees from the placed loads instead
+remove_buffers
+
+# size from the measured area, without the synthesis buffers
 # the partition is 135 um wide, set by the macro row and the north pins;
 # the height gives 48% utilization with every flop already a scan flop
 set core_width 135.0
@@ -33,13 +39,6 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
 source $platform_dir/openRoad/make_tracks.tcl
-
-# synthesis buffers
-# their trees know nothing of placement: in G19 one bank's exchange enable
-# ran through three of them, each driving ten loads over 100 um, to -158.7 ps
-# at global route, so repair builds the trees from the placed loads instead;
-# the outline above still counts them, as synthesized
-remove_buffers
 
 # rows keep 1.08 um from the north and south edges, so the pins keep clear
 # of the outer rails and the straps reach every rail
