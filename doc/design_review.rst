@@ -186,3 +186,29 @@ the changed plan alone.
      - low
      - The plan now names the quarters of each bus and the order of the shared control buses.
      - plan, floorplan section
+
+Uniform writes across a reset
+-----------------------------
+
+The uniform memories keep their words through either reset, so a reset that
+meets a uniform write must leave every word either old or new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A core reset falling between ``clk`` edges while a uniform write was granted reached the uniform macros' write and enable pins between edges.
+     - high
+     - Every input of the uniform memories comes from ``clk`` registers. The grant register of a uniform write is gated by the core reset synchronizer's output, so no uniform write is granted from the fall of ``rst_n`` on, and a write granted at the last edge before the fall is performed at the next edge.
+     - ``make reset-sim`` (each uniform memory's inputs change only at ``clk`` edges)
+   * - U2
+     - A ``presetn`` falling at the ``pclk`` edge where the uniform write request rises could clear part of the address and data that the ``clk`` side then wrote.
+     - high
+     - The address and both data words are copied at the request edge into registers that no reset clears, and the ``clk`` side writes from that copy.
+     - ``make reset-sim`` (address and data registers forced to 0 just after the request edge)

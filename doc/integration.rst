@@ -138,7 +138,10 @@ before. Every minimum delay is 0. Every input is driven by a
 
 The APB budget is half the ``pclk`` period in either mode. ``rst_n`` and
 ``presetn`` have an input delay of 0 and a maximum delay of 1,000 ps from the
-port to the clears of their reset synchronizers, and removal is not checked.
+port to the clears of their reset synchronizers (``u_rst_sync``,
+``u_prst_sync`` and ``u_apb_regs/u_core_sync``). Removal is not checked on
+the paths to those clears, and every other path from a reset port keeps its
+hold check.
 
 The constraints take the mean-arrival reference from the sign-off tool's SDC
 procedures (``at_mean_arrival``), so a flow that reads the hand-off SDC must
@@ -185,7 +188,7 @@ from the tester in phase.
    * - ``rst_n``
      - ``clk``
      - 2 ns, with ``clk`` and ``pclk`` running
-     - after five rising edges of ``clk`` (first pair accepted at edge 6 at the earliest)
+     - after five rising edges of ``clk``, with ``iss_ready`` high after edge 5 (first pair accepted at edge 6 if ``iss_valid`` is high)
    * - ``presetn``
      - ``pclk``
      - 10 ns, with ``clk`` and ``pclk`` running
@@ -193,7 +196,14 @@ from the tester in phase.
 
 Both resets are active low and asserted asynchronously, and either may be
 asserted alone or with the other at any time. ``rst_n`` does not touch the
-load-return stations.
+load-return stations. Because the reset inputs are bounded only to 1,000 ps,
+a rise of ``rst_n`` may be seen at either of two ``clk`` edges, and a rise of
+``presetn`` within 1,000 ps plus the synchronizer flop's recovery time before
+a ``pclk`` edge may be seen at that edge or the next, so either release may
+come one edge of its clock later.
+
+``pclk`` may stop while no APB access is under way, and ``clk`` while no pair
+or result is in flight and no ``clk`` register access is under way or made.
 
 Load-return pass-through
 ------------------------

@@ -36,7 +36,9 @@ Clocks and resets
 
 Each reset may be asserted alone, or together with the other, at any time.
 The minimum lengths cover the reset synchronizers of both domains and the
-request handshake between them, as described under Resets below. In scan
+request handshake between them, as described under Resets below. ``pclk``
+may stop while no APB access is under way, and ``clk`` while no pair or result
+is in flight and no ``clk`` register access is under way or made. In scan
 shift mode (``scan_en`` high) both clocks run at 100 MHz and the functional
 behaviour is not defined.
 
@@ -69,7 +71,9 @@ Issue
 A pair is accepted at a rising edge of ``clk`` where ``iss_valid`` and
 ``iss_ready`` are both high. This edge is the acceptance edge of the pair.
 The sender holds ``iss_pair`` stable while ``iss_valid`` is high and the pair
-has not been accepted. ``iss_ready`` may be high while ``iss_valid`` is low.
+has not been accepted. ``iss_valid`` may fall before its pair is accepted, and
+the pair is then not taken. ``iss_ready`` may be high while ``iss_valid`` is
+low.
 
 Results
 ~~~~~~~
@@ -185,9 +189,10 @@ An access that stays in the ``pclk`` domain completes in its second
 access-phase cycle (one wait state). Those are the accesses to ``pclk``
 registers, reads of ``UNIFORM_WRITE``, and accesses that fail without
 reaching the ``clk`` domain (no register at the address, a write to a
-read-only register, or a ``clk`` register while ``CORE_READY`` is 0). Every
-other access completes within 8 ``pclk`` cycles of its first access-phase
-cycle, unless ``presetn`` is asserted. ``apb_wdata`` is read only in a write.
+read-only register, or a ``clk`` register with ``CORE_READY`` 0 at the end of
+its first access-phase cycle). Every other access completes at the latest in
+its eighth access-phase cycle, unless ``presetn`` is asserted. ``apb_wdata``
+is read only in a write.
 
 Load return
 ~~~~~~~~~~~
@@ -338,7 +343,7 @@ Read pipeline and latency
 Pairs are delivered in acceptance order, one pair per cycle at most, with both
 slots of a pair in the same cycle. A slot whose ``valid`` bit is clear is not
 read and its ``opd_valid`` bit is low when its pair is delivered. A pair with
-neither slot valid is accepted and produces no output.
+neither slot valid is accepted, produces no output and delays no other pair.
 
 The latency of a pair is the number of ``clk`` cycles from its acceptance edge
 to the rising edge after which its ``opd_valid`` bits are high. The reads of a
@@ -370,8 +375,9 @@ The exchange moves one shuffled source per cycle, so ``iss_ready`` is low in
 the cycle after a pair with two shuffled sources is accepted. A bank conflict
 delays its pair by one cycle for each read that waits, and delays the pairs
 behind it by the same amount. The throughput is one pair per cycle for pairs
-whose sources ask each bank for at most one read per cycle on average over any
-two consecutive pairs, and whose pairs carry no shuffled source.
+whose sources ask each bank and each uniform memory for at most one read per
+cycle on average over any two consecutive pairs, and whose pairs carry no
+shuffled source.
 
 Write-back
 ----------
@@ -385,7 +391,8 @@ Each bank writes one result per cycle and holds one more in a queue. At each
 edge the candidates for a bank are, oldest first, the result waiting in its
 queue and then the results arriving for that bank, port 0 before port 1. The
 first candidate is written, the second waits, and a third is dropped. A
-dropped result sets ``ERROR.WB_OVERRUN``.
+result dropped from a full queue at arrival edge n sets ``ERROR.WB_OVERRUN``
+at edge n+2. Results dropped by a reset do not set it.
 
 The ALU side keeps to this rule: in any k consecutive cycles, at most k+1
 valid results address one bank. Under that rule no result waits more than one
@@ -448,7 +455,7 @@ APB registers
      - ``ERROR``
      - RW1C
      - clk
-     - Bit 0 ``WB_OVERRUN``: a result was dropped. Writing 1 clears the bit. Other bits read 0.
+     - Bit 0 ``WB_OVERRUN``: a result was dropped from a full queue. Writing 1 clears the bit. Other bits read 0.
    * - 0x00C
      - ``PAIR_COUNT``
      - RO
@@ -458,7 +465,7 @@ APB registers
      - ``STALL_COUNT``
      - RO
      - clk
-     - Cycles with ``iss_valid`` high and ``iss_ready`` low since the ``clk`` domain left reset, modulo 2^32.
+     - Cycles from edge 5 of the core reset release on with ``iss_valid`` high and ``iss_ready`` low, modulo 2^32.
    * - 0x020
      - ``UNIFORM_ADDR``
      - RW
@@ -480,12 +487,17 @@ APB registers
      - clk
      - A write stores ``UNIFORM_DATA_HI`` and ``UNIFORM_DATA_LO`` into the word that ``UNIFORM_ADDR`` names. Reads return 0.
 
-``pclk`` registers reset to 0 on ``presetn``. ``clk`` registers reset to 0 on
-``rst_n``. A counter read returns its value in some cycle during the access.
+``pclk`` registers reset to 0 on ``presetn``, except ``CORE_READY``, which
+``presetn`` does not change. ``clk`` registers reset to 0 on ``rst_n``. A
+counter read returns its value in some cycle during the access. A ``STATUS``
+read returns ``CORE_READY`` as it is at the end of its first access-phase
+cycle.
 
-An access completes with ``apb_slverr`` high, and has no effect, when it
-addresses no register, writes a read-only register, or addresses a ``clk``
-register while ``STATUS.CORE_READY`` is 0. A read that fails returns 0.
+An access completes with ``apb_slverr`` high when it addresses no register,
+writes a read-only register, or addresses a ``clk`` register and
+``CORE_READY`` is 0 at any time from the end of its first access-phase cycle
+to its completion. A failed access has no effect, except a write under way
+when ``rst_n`` falls (see Resets). A read that fails returns 0.
 
 Load-return stations
 --------------------
@@ -512,19 +524,23 @@ fell and not yet delivered are lost. Counters and ``ERROR`` clear.
 
 Release takes five rising edges of ``clk``. Counting from the first rising
 edge after ``rst_n`` rises as edge 1, results arriving at edge 5 or later are
-written, and ``iss_ready`` can first be high after edge 5, so the first pair
-can be accepted at edge 6. When ``rst_n`` rises within the setup window of a
-``clk`` edge, every count here may be one later.
+written, and ``iss_ready`` is high after edge 5, so the first pair is accepted
+at edge 6 if ``iss_valid`` is high. The constraints bound the path from
+``rst_n`` to the reset synchronizer only to 1,000 ps, so a rise of ``rst_n``
+may be seen at one ``clk`` edge or the next when it comes within 1,000 ps
+plus the synchronizer flop's recovery time before the edge. That window is as
+long as the ``clk`` period, so for any rise every count here may be one later.
 
-An APB access to a ``clk`` register while ``CORE_READY`` is 0 completes with
-``apb_slverr``. An access that is under way when ``rst_n`` falls completes
-with ``apb_slverr``. If it was a write to ``ERROR`` or ``UNIFORM_WRITE`` that
-the ``clk`` domain had already performed, the write stands. Otherwise it has
-no effect. ``CORE_READY`` falls as soon as
-``rst_n`` falls, and rises within four ``pclk`` cycles after the ``clk``
-domain has left reset. After a core reset, the ``clk`` domain ignores an APB
-request until it has seen the request line low, so an access that was
-reported as failed never takes effect later.
+An access to a ``clk`` register that is under way when ``rst_n`` falls
+completes with ``apb_slverr``. A write to ``ERROR`` that the ``clk`` domain
+had already performed stands. A write to ``UNIFORM_WRITE`` either stands or
+has no effect, and if it stands, its word is written at the latest at the
+first ``clk`` edge after ``rst_n`` falls and no other word changes. Any other
+such access has no effect. Accesses to ``pclk`` registers complete normally.
+``CORE_READY`` falls as soon as ``rst_n`` falls, and rises within four
+``pclk`` cycles after the ``clk`` domain has left reset. After a core reset,
+the ``clk`` domain ignores an APB request until it has seen the request line
+low, so an access that was reported as failed never takes effect later.
 
 APB reset (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,12 +549,19 @@ APB reset (``presetn``)
 reset at the second rising edge of ``pclk`` after ``presetn`` rises, and
 ``apb_ready`` is low until then. An access whose setup phase is on the first
 rising edge after ``presetn`` rises therefore completes one cycle later than
-stated under APB, in its third access-phase cycle. An access under way
-when ``presetn`` falls is abandoned. If it was a write to ``ERROR`` or
-``UNIFORM_WRITE``, the write takes effect or not: the order is free. After
-``presetn`` rises, a new ``clk`` access starts only once the previous one has
-finished in the ``clk`` domain. ``presetn`` does not affect the ``clk``
-domain.
+stated under APB, in its third access-phase cycle. The path from ``presetn``
+to its synchronizer has the same 1,000 ps bound, so a rise of ``presetn``
+that comes within 1,000 ps plus the synchronizer flop's recovery time before
+a ``pclk`` edge may be seen at that edge or the next, and the counts here may
+then be one ``pclk`` cycle later.
+
+An access under way when ``presetn`` falls is abandoned. A write to ``ERROR``
+or ``UNIFORM_WRITE`` under way then takes effect or not. A uniform write that
+takes effect stores the values that ``UNIFORM_ADDR`` and the data registers
+held before ``presetn`` fell, so the addressed word gets the new value or
+keeps the old one, and no other word changes. After ``presetn`` rises, a new
+``clk`` access starts only once the previous one has finished in the ``clk``
+domain. ``presetn`` does not affect the ``clk`` domain.
 
 Outcomes where requests meet
 ----------------------------
@@ -557,9 +580,9 @@ Outcomes where requests meet
    * - A third result for a bank whose queue is full
      - Dropped, ``ERROR.WB_OVERRUN`` set.
    * - Two sources of one pair in one bank, or in one uniform memory
-     - Read in successive cycles, source order slot 0 sources 0 to 2 then slot 1 sources 0 to 2.
+     - Read in successive cycles in source order, slot 0 sources 0 to 2 then slot 1 sources 0 to 2, except that a shuffled source waiting for the exchange lets later reads of its bank, of its own pair or of younger pairs, go first.
    * - Sources of different pairs in one bank, or in one uniform memory
-     - The older pair's read goes first.
+     - The older pair's read goes first, except that a shuffled source waiting for the exchange lets later reads of its bank, of its own pair or of younger pairs, go first.
    * - Two shuffled sources waiting for the exchange
      - The older one goes first, the other waits a cycle.
    * - An APB uniform write and uniform reads of the same memory
@@ -573,4 +596,4 @@ Outcomes where requests meet
    * - A slot with ``valid`` clear
      - Not read, ``opd_valid`` low for that slot.
    * - Results while ``rst_n`` is low or within the release
-     - Dropped, see Resets.
+     - Dropped without setting ``ERROR.WB_OVERRUN``, see Resets.

@@ -167,8 +167,10 @@ order.
 
 The exchange is a shared resource. In each cycle at most one shuffled source
 is granted: the oldest pending one. Other shuffled sources are not eligible in
-that cycle and wait. An assertion checks that a bank with an eligible pending
-request is granted in that cycle.
+that cycle and wait, and their banks grant the next eligible request, which
+can be a later source of the same pair or a source of a younger pair. An
+assertion checks that a bank with an eligible pending request is granted in
+that cycle.
 
 ``iss_ready`` is registered. It is high in a cycle only if an entry is certain
 to be free at the A1 edge of a pair accepted in that cycle, counting entries
@@ -261,19 +263,30 @@ each partition registers once. The top's own logic takes a copy delayed by the
 same two flops, so every register of the ``clk`` domain leaves reset on the
 same edge. Registers use synchronous reset, because ASAP7's scan flops have no
 asynchronous reset. ``iss_ready`` and ``opd_valid`` are gated by the
-synchronizer's output, which falls as soon as ``rst_n`` falls, and the result
-valid bits are captured through the same gate.
+synchronizer's output, which falls as soon as ``rst_n`` falls. The result
+valid bits and the grant register of a uniform write are captured through the
+same gate, so no result is taken and no uniform write is granted from the fall
+of ``rst_n`` on. A uniform write granted at the last edge before the fall is
+performed at the next edge. Every input of a memory that keeps its contents
+through reset (the register files and the uniform memories) comes from
+registers of its own clock, because a reset between edges must not change a
+macro's enable, write, address or data pins.
 
 ``presetn`` has its own synchronizer in the ``pclk`` domain, which gates
 ``apb_ready``. APB accesses to ``clk`` registers cross by a four-phase
-request and acknowledge handshake through two-flop synchronizers. Address and
-data are held stable while the request is high. The ``pclk`` side sees a core
-reset at once through a synchronizer whose flops ``rst_n`` clears
-asynchronously, and sees the ``clk`` domain ready again only after a ready
-flag from that domain has crossed. The flag crosses through a reset
-synchronizer that the flag itself clears, because a 2 ns core reset leaves it
-low for less than one ``pclk`` period. After its reset, the ``clk`` side ignores
-the request until it has seen it low. Together these make an access that the
+request and acknowledge handshake through two-flop synchronizers. At the
+``pclk`` edge where the request rises, the command and the address and both
+data words of a uniform write are copied into registers that no reset clears,
+and the ``clk`` side takes them from that copy, which holds while the request
+is high. ``UNIFORM_ADDR`` and the data registers reset on ``presetn``, but a
+``presetn`` that clears them at the request edge does not change the word
+that the ``clk`` side writes. The ``pclk`` side sees a core reset at once
+through a synchronizer whose flops ``rst_n`` clears asynchronously, and sees
+the ``clk`` domain ready again only after a ready flag from that domain has
+crossed. The flag crosses through a reset synchronizer that the flag itself
+clears, because a 2 ns core reset leaves it low for less than one ``pclk``
+period. After its reset, the ``clk`` side ignores the request until it has
+seen it low. Together these make an access that the
 ``pclk`` side reported as failed impossible to perform later, for any length
 of core reset.
 
@@ -470,7 +483,7 @@ commit f387b90. The eight macros account for 2,201 um2 of each area.
      - 26,597
      - 5,740
      -
-     - 750 pairs per 1,000 cycles, by the entry lifetime of 4 cycles
+     - 750 pairs per 1,000 cycles in the workload run (entry lifetime of 4 cycles), 600 in the balanced run
    * - 4
      - 31,524
      - 6,385
