@@ -331,6 +331,26 @@ four-state-top:
 	$(call four_state_netlist,khiva_oc,$(TOP_DB),$(SIMS)/khiva_oc/four,FOUR_STATE_EDIT=$(TOP_FOUR_STATE_EDIT))
 	$(call four_state,khiva_oc,$(SIMS)/khiva_oc/four,$(SIMS)/khiva_oc/part_four/netlist.v,-DFOUR_STATE_TOP)
 
+# uniform memories through resets that fall between clock edges, on the RTL
+# with the project's macro models and the kit's clock gate model; the bench
+# looks inside the design, so it runs here and not in signoff
+RESET_SIM := $(SIMS)/reset
+RESET_SIM_RTL ?= $(filter-out $(SIM_MODELS),$(TOP_RTL))
+RESET_SIM_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+
+.PHONY: reset-sim
+
+reset-sim:
+	@rm -rf $(RESET_SIM) && mkdir -p $(RESET_SIM)
+	@echo "khiva_oc reset simulation"
+	@[ -n "$(RESET_SIM_CELLS)" ] || { echo "khiva_oc reset simulation: no ASAP7 sequential cell models under FLOW_HOME"; exit 1; }
+	@$(SIM_RUN) $(VERILATOR_SIM) --top-module uniform_reset_tb --Mdir $(RESET_SIM)/obj -o uniform_reset_tb \
+	  $(SIM_MODELS) $(RESET_SIM_CELLS) $(RESET_SIM_RTL) tb/uniform_reset_tb.sv \
+	  > $(RESET_SIM)/verilator.log 2>&1 || { tail -n 20 $(RESET_SIM)/verilator.log; echo "khiva_oc reset simulation build failed"; exit 1; }
+	@$(SIM_RUN) $(RESET_SIM)/obj/uniform_reset_tb > $(RESET_SIM)/sim.log 2>&1; status=$$?; grep -E '^(case|monitor|RESET)' $(RESET_SIM)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q '^RESET SIM PASS' $(RESET_SIM)/sim.log && ! grep -q 'FAIL' $(RESET_SIM)/sim.log \
+	  || { echo "khiva_oc reset simulation failed"; exit 1; }
+
 # planted faults, each of which must make its check fail with the message named
 SIM_MAKE := $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file))
 
