@@ -24,6 +24,27 @@ foreach name {u_uniform/u_sram0/u_macro u_uniform/u_sram1/u_macro} {
     odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]
   }
 }
+# The edge without pins gets the band on M4 too, where E21 left one
+# spacing marker at u_sram0's west edge (x = 261.329 um).
+set m4 [[[ord::get_db] getTech] findLayer M4]
+foreach name {u_uniform/u_sram0/u_macro u_uniform/u_sram1/u_macro} {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set pin_x 0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr pin_x [[$iterm getBBox] xCenter]
+    incr pin_count
+  }
+  if {2 * $pin_x / $pin_count > [$box xMin] + [$box xMax]} {
+    odb::dbObstruction_create $block $m4 [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m4 [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]
+  }
+}
 pin_access
 # The router weighs layer resistance for the worst tenth of the nets.
 # Without it the top's nets across the partition row climbed the channels
