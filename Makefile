@@ -72,6 +72,11 @@ define run
 	  || { tail -n 30 $(2)/logs/$(1).log; echo "$(notdir $(2)) $(1) failed, log in $(2)/logs/$(1).log"; exit 1; }
 endef
 
+# PART_GIVEN=1 takes the partition's databases and views as they are, so
+# that a second make can build the top while the first one builds the
+# partition: otherwise both would check, and may rerun, the same stages
+ifndef PART_GIVEN
+
 # partition
 $(PART)/inputs/synth.md5: $(PART_RTL) flow/platform.tcl flow/synth.tcl FORCE
 $(PART)/1_synth.v: $(PART)/inputs/synth.md5
@@ -167,6 +172,8 @@ $(PART)/abstract/khiva_part.lef: $(PART)/inputs/abstract.route.md5
 $(PART)/abstract_placed/khiva_part.%.lib $(PART)/abstract_placed/khiva_part.%.latency.tcl: $(PART)/abstract_placed/khiva_part.lef ;
 $(PART)/abstract_cts/khiva_part.%.lib $(PART)/abstract_cts/khiva_part.%.latency.tcl: $(PART)/abstract_cts/khiva_part.lef ;
 $(PART)/abstract/khiva_part.%.lib $(PART)/abstract/khiva_part.%.latency.tcl: $(PART)/abstract/khiva_part.lef ;
+endif
+
 # top, with the partition as a black box and its views
 TOP_ENV = PART_DIR=$(PART)/abstract_placed SDC_FILE=$(TOP_SDC)
 view_files = $(1)/khiva_part.lef $(foreach corner,ss tt ff,$(1)/khiva_part.$(corner).lib $(1)/khiva_part.$(corner).latency.tcl)
