@@ -428,7 +428,7 @@ signoff: part-final top-final handoff
 	for config in signoff/khiva_part.toml signoff/khiva_oc.toml; do \
 	  signoff run $$config || status=1; \
 	done; \
-	for target in scan-sim four-state flat-timing targets; do \
+	for target in scan-sim four-state reset-sim flat-timing targets; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

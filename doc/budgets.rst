@@ -11,7 +11,7 @@ a register on the other.
 Abstract
 --------
 
-The LEF gives an outline of 135.0 x 117.72 um with 1,626 signal pins, all on
+The LEF gives an outline of 135.0 x 114.21 um with 1,626 signal pins, all on
 the north and south edges, and VDD and VSS as M6 straps across the full
 width at a 5.4 um pitch. M1 to M6 are obstructed over the whole outline. The
 partition routes its signals on M2 to M6, so the top crosses it on M7 only,

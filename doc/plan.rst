@@ -370,7 +370,8 @@ global placement is done. Over a macro only M5 and M6 are free, so a bus
 whose cells stand at the macros' height would run across the macros on M6
 alone. Buffers that repair and the clock tree add join the nearest fence. The
 partition's height follows from its measured cell area at 48% utilization
-(cells and macros over the core).
+(cells and macros over the core), counted after the synthesis buffers are
+removed.
 
 Partition pins for ``opd_`` and ``wb_`` (1,034) lie on the north edge on M5
 and M3, in the same x order as the top ports above them. On the south edge,

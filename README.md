@@ -307,7 +307,7 @@ Known weaknesses:
     read is never tagged, and the arrival match it sets lasts until edge 5,
     while the dispatch station is held in reset and the output registers do
     not load. Every later use of the bank's read data follows a new read.
-  - With the capture condition of `command_write` inverted (top 103 in the
+  - With the capture condition of `command_write` inverted (top 102 in the
     current draw), the register follows `apb_write` on every `pclk` edge
     except the one where the request rises. The `clk` side reads it only
     when it starts a command, within three `clk` cycles of that rise. The
@@ -391,7 +391,9 @@ the placement stages and `ROUTE_THREADS` that of the clock tree and routing
 stages (both 8 by default), and runs repeat exactly at a fixed count.
 
 The top is floorplanned and placed with the partition's views written from
-its placed database. Its clock tree and routing use the views written from
+its placed database. A top make started beside the partition's own make
+takes `PART_GIVEN=1`, which leaves the partition's rules out, so that the two
+never check or rebuild the same partition stage. Its clock tree and routing use the views written from
 the partition's clock tree stage, so that the top is built while the
 partition is routed. The top's repair stage (`make top-eco`), its finish and
 its sign-off use the views written from the routed partition. Each level has
@@ -426,7 +428,8 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the partition's flow through global placement (which fails on an
+levels, the reset simulation (`make reset-sim`), the partition's flow through
+global placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), a case that plants each of those four faults and
 requires the checks to catch it, the floorplan check on the placed partition
@@ -447,6 +450,7 @@ it must reject.
 | Command | Checks | Bad inputs |
 | --- | --- | --- |
 | `make scan-sim` | traces every chain of both levels in the database (at most 1,000 flops, one clock and edge, no flop left out), then shifts a pattern through every chain in Verilator at the 10 ns shift period and requires it at `scan_out` after exactly the traced length and inversion; asserts that `scan_en` is steady for 10 shift cycles around each change, the condition under which the flow's multicycle on `scan_en` holds | `make sim-cases` |
+| `make reset-sim` | Verilator simulation of the top's RTL in which `rst_n` falls between `clk` edges while a uniform write is granted, and the address and data registers are forced to 0 just after the `pclk` edge where the uniform write's request rises while `presetn` falls; each uniform memory's enable, write, address and data may change only at a `clk` rise, and the addressed word must come out old or new with the other 511 unchanged. It looks inside the design, which the sign-off bench may not | fails on the RTL of bdeecea (run record D5) |
 | `make four-state` | Icarus simulation of each level's netlist with minimum-length resets and a little traffic; no control output may be X or Z after reset | `make sim-cases` |
 | `make flat-timing` | both levels' final netlists and SPEF from the `signoff` runs in one `sta` session a corner and mode, the partitions by `read_spef -path`; worst setup and hold inside a partition, inside the top and across the boundary, and each long bus's slack | `make flat-cases` |
 | `make targets` | partition utilization, plain channels, SLVT share, the sum of both levels' IR drops and the flat clock spread | `make targets-cases` |
