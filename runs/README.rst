@@ -1530,6 +1530,50 @@ routing. Area is the standard-cell area in the placed database.
      - 
      - 
      - 
+   * - D5
+     - khiva_part
+     - c30fb73, built from synthesis (floorplan sized after the synthesis buffers are removed, register file clock buffers on separate rails)
+     - detailed route
+     - -93.2 (extracted)
+     - -14,491
+     - -7.2 (FF, extracted)
+     - 1 (global route)
+     - 0 markers
+     - 51,959
+     - 62.4%
+   * - GT10
+     - khiva_oc
+     - 4480557 RTL, c30fb73 flow, views of D5's placement and clock tree
+     - global route
+     - -141.4
+     - not reported
+     - -19.3 (FF)
+     - 0
+     - not run
+     - 41,475
+     - 50.5%
+   * - E22
+     - khiva_part
+     - c30fb73 on D5
+     - repair, kept guides, detailed route, finish, views, GDS
+     - -61.2 (extracted, SDC read after the SPEF)
+     - -2,189
+     - +11.6 (FF)
+     - not reported
+     - 0 markers
+     - 54,397
+     - 64.0%
+   * - S23
+     - khiva_part
+     - c30fb73 on E22
+     - signoff
+     - -60.9
+     - -2,157
+     - +11.6 (FF)
+     - 
+     - drc passes, 1 router rule marker
+     - 
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -1568,5 +1612,6 @@ The records below give the reports' own lines, the cause and the fix.
    e15_repair_estimates_and_kept_guides
    e18_select_trees_and_view_checks
    e20_hold_chains_and_named_pins
+   d5_reset_crossings_and_partition_rebuild
 
-Pictures of both levels after detailed placement (GT7 and G21) and of their final databases (E21 and E20) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.
+Pictures of both levels after detailed placement (GT10 and D5) and of their final databases (E21, of bdeecea's RTL, and E22) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.

@@ -22,15 +22,15 @@ khiva_part,bench_pairs_per_kcycle,1000
 khiva_part,bench_read_latency_cycles,5
 khiva_part,bench_shuffle_latency_cycles,8
 khiva_part,bench_writeback_latency_cycles,4
-khiva_part,cell_area_um2,7562.21
-khiva_part,core_area_um2,15892.2
-khiva_part,die_area_um2,15892.2
+khiva_part,cell_area_um2,7546.08
+khiva_part,core_area_um2,15418.4
+khiva_part,die_area_um2,15418.4
 khiva_part,excepted_endpoints,0
 khiva_part,exceptions,2
-khiva_part,hold_slack_ns,0.006741
+khiva_part,hold_slack_ns,0.011557
 khiva_part,period_ns,1
-khiva_part,power_mw,75.8892
-khiva_part,setup_slack_ns,0.001487
+khiva_part,power_mw,75.4974
+khiva_part,setup_slack_ns,-0.060889
 khiva_part,synth_cells,37547
 khiva_part,timed_endpoints,28180
-khiva_part,wire_length_um,573521
+khiva_part,wire_length_um,564506

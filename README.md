@@ -10,51 +10,52 @@ the register file and carries the L1 load-return bus from south to north in
 two cycles. The design is a top level, `khiva_oc`, and four copies of one
 hardened partition, `khiva_part`, each serving four lanes.
 
-![khiva_part after detailed routing and repair (run E20): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
+![khiva_part after detailed routing and repair (run E22): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
-The design is **not signed off**. Both levels are routed and repaired: the
-partition with no router marker (E20), the top with one (E21). In the flat
-run across both levels with extracted parasitics, on the sign-off runs S21
-and S22 (FL10), every hold check passes at SS and FF, every setup check
-passes at FF and every path inside the partitions passes at SS (+44.5 ps);
-at SS setup misses on the exchange return into `u_part3` by 16.3 ps across
-the boundary and on an issue input by 3.3 ps inside the top. The
-partition's own sign-off run (S21) passes setup (+1.5 ps at SS) and every
-other check except its static drop, 0.552% on VSS against its 0.5% share.
-The top's run (S22) passes hold, port skew (32.4 ps), clock slew, DRC and
-its drop, and misses setup by 19.7 ps at SS on 3 endpoints, the slew limit
-on one pin by 1.3 ps, and has one router marker. Every miss stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. The RTL was changed at commit 4480557 so
+that no reset reaches a uniform memory's pins between clock edges or changes
+the word of a uniform write at its request edge (Resets in the interface
+specification), and both levels were built again from synthesis. The
+partition is routed and repaired with no router marker (E22). Its sign-off
+run S23 misses setup at SS by 60.9 ps on 102 endpoints, the exchange return
+inputs into the output registers, its static drop on VDD by 0.056 points
+(0.556% against the partition's 0.5% share) at its north-east corner, and
+has one router rule marker. The top of the current
+RTL has reached global route (GT10, overflow 0) and has not been routed in
+detail, repaired or signed off. The top, flat and hand-off figures below
+(E21, S22, FL10) are of the layout of the RTL before that change (commit
+bdeecea), on the partition of E20, and stand until the new top is signed
+off. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -16.3 ps across the boundary (the exchange return into `u_part3`), -3.3 ps in the top (an issue input), +44.5 ps in the partitions; setup at FF met; hold met at SS and FF (+11.0 ps at FF) | FL10, `make flat-timing` on S21 and S22 |
-| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup +1.5 ps (SS), hold +6.7 ps (FF) | S21, ffca10b on E20 |
-| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | +1.0 ps, +5.7 ps, with the SDC read after the wires | E20, ffca10b |
-| Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -52.6 ps, 0.0 ps; overflow 6 | G26, e30e199 |
-| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -19.7 ps (SS, 3 endpoints: the exchange return into `u_part3`, an issue input, a hold select into `u_part0`); hold met at every corner (+16.1 ps at FF) | S22, c984ff0 on E21 with E20's views |
-| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -19.7 ps, +16.1 ps, with the SDC read after the wires | E21, ffca10b |
-| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -283.0 ps, -41.0 ps; overflow 0 | GT9, 015b0c1 with G21's views |
-| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (26.7 ps, clock slew 28.6 ps, S21); top passes (32.4 ps, clock slew 27.6 ps, S22; S20: 57.6 ps) | S21, S22 |
-| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (S21); top 1 pin at SS, 0.3213 ns at a repeater input, none at TT and FF (S22; S20: 4 at SS) | S21, S22 |
-| A buffer or pad at every port | every port that switches | passes at both levels | S21, S22 |
-| Router markers, DRC, LVS | none beyond a stock block's | partition 0 markers, drc and lvs pass (S21); top 1 M4 marker at a uniform memory's west edge, drc and lvs pass (E21, S22) | S21, S22 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.552% VSS (fails its share), 0.360% VDD (S21); top 1.58% VSS, 1.23% VDD (S22); summed 2.129% VSS, 1.588% VDD | S21, S22, `make targets` |
-| Partition power, workload | estimate | 75.9 mW at TT | S21 |
-| Block power, workload | estimate | 329.2 mW at TT, each partition counted at its own 75.9 mW (S21) | S22 |
+| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | layout of bdeecea's RTL: setup at SS -16.3 ps across the boundary (the exchange return into `u_part3`), -3.3 ps in the top (an issue input), +44.5 ps in the partitions; setup at FF met; hold met at SS and FF (+11.0 ps at FF) | FL10, `make flat-timing` on S21 and S22 |
+| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -60.9 ps (SS, 102 of 13,186 endpoints, the exchange return inputs into the output registers), hold +11.6 ps (FF) | S23, c30fb73 on E22 |
+| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -61.2 ps, +11.6 ps, with the SDC read after the wires | E22, c30fb73 |
+| Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -66.7 ps, +0.3 ps; overflow 1 | D5's global route, c30fb73 |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | layout of bdeecea's RTL: setup -19.7 ps (SS, 3 endpoints: the exchange return into `u_part3`, an issue input, a hold select into `u_part0`); hold met at every corner (+16.1 ps at FF) | S22, c984ff0 on E21 with E20's views |
+| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | layout of bdeecea's RTL: -19.7 ps, +16.1 ps, with the SDC read after the wires | E21, ffca10b |
+| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -141.4 ps, -19.3 ps; overflow 0 | GT10, 4480557 RTL with D5's views |
+| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (30.3 ps, clock slew 40.6 ps, S23); top passes on the layout of bdeecea's RTL (32.4 ps, clock slew 27.6 ps, S22) | S23, S22 |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (S23); top, layout of bdeecea's RTL, 1 pin at SS, 0.3213 ns at a repeater input, none at TT and FF (S22; S20: 4 at SS) | S21, S22 |
+| A buffer or pad at every port | every port that switches | passes at both levels | S23, S22 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition 1 rule marker (M3 corner spacing), drc and lvs pass (S23); top, layout of bdeecea's RTL, 1 M4 marker at a uniform memory's west edge, drc and lvs pass (E21, S22) | S21, S22 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.47% VSS, 0.556% VDD (fails its share, S23; S21: 0.552% VSS, 0.360% VDD); top, layout of bdeecea's RTL, 1.58% VSS, 1.23% VDD (S22); summed with S21 2.129% VSS, 1.588% VDD | S23, S22, `make targets` on S21 and S22 |
+| Partition power, workload | estimate | 75.5 mW at TT | S23 |
+| Block power, workload | estimate | layout of bdeecea's RTL: 329.2 mW at TT, each partition counted at its own 75.9 mW (S21) | S22 |
 | Partition register clock insertion | as low as the tree allows | 137.4 ps (register file read clocks) to 403.1 ps at SS; mean register arrival 344.7 ps (S8); 297.9 ps of latency in E18's views | E7, S8, E18 |
-| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S21 and S22 |
-| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S21 and S22 |
-| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S21 |
-| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S21 |
-| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S21 |
-| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S21 |
-| Partition utilization at floorplan | 48% | 47.9% cells and macros as synthesized (135 x 117.72 um); 46.5% once the synthesis buffers are removed, which `make targets` fails against 48% +- 0.5 point | G21, `make targets` |
-| Partition outline | at most 16,000 um2 | 15,892 um2 | S21 (goals) |
+| Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S23 and the top's function run on 4480557 |
+| Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S23 and the top's function run on 4480557 |
+| Pair to operands, no conflict | at most 7 cycles | 7 (5 without a shuffled pair ahead) | bench, all runs, S23 |
+| Shuffled operands | at most 9 cycles | 8 | bench, all runs, S23 |
+| Write-back to readable | at most 4 cycles | 4 | bench, all runs, S23 |
+| Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S23 |
+| Partition utilization at floorplan | 48% | 47.9% cells and macros after the synthesis buffers are removed (135 x 114.21 um, floorplan log); `make targets` not run on it (E20: 46.5%) | D5 |
+| Partition outline | at most 16,000 um2 | 15,418 um2 | S23 (goals) |
 | SLVT share of cells | at most 28% | 11.5% partition, 4.1% top, 10.3% of both levels | `make targets` on E20 and E21 |
-| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S21 |
+| Partition cells (synthesis) | lock plans 48,000 | 37,547 | S23 |
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
 
@@ -70,36 +71,55 @@ Closed: the specification, plan and design review; the reference model, the
 RTL of both levels and the bench (all twelve runs pass at both levels);
 sizing at five collector entries; constraints by level and mode; the flow of
 both levels to GDS with a repair stage on each routed database; a buffer at
-every port; hold in both levels' sign-off runs and in the flat run; setup
-and slew at the partition (S21); port skew and clock slew at both levels;
-the top's static drop within its share; the write-back inputs in the flat
-run (FL10: +49.1 ps, FL9: -47.9 ps); the load-return output across the
-partitions on M7; at the partition, every sign-off check except ir (S21);
-at the top, every check except slack, electrical, routing and levels (S22);
-the scan shift and four-state simulations of both final databases (8 and 38
-chains, no unknown control output, E20 and E21); the hand-off views of E20
-and E21 (`make handoff`), the top's Liberty now with derated input check
-tables at each corner (7,236 checks each); CI.
+every port; the uniform memories' inputs from `clk` registers alone and the
+uniform write word copied at its request edge, with `make reset-sim`
+failing on the earlier RTL and passing on the current one; the partition's
+floorplan at 48% utilization; at the partition, every sign-off check
+except slack, ir and routing (S23, where VSS now passes at 0.47%); CI. On
+the layout of bdeecea's RTL (E20, E21), which the current RTL replaces: hold in both levels' sign-off runs and in the flat
+run, port skew and clock slew at both levels, the top's static drop within
+its share, the scan shift and four-state simulations (8 and 38 chains), and
+the hand-off views (`make handoff`).
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
-- Setup at SS in the flat run: -16.3 ps on the exchange return from
-  `u_exchange/ret_entry[0]` into `u_part3`, -3.2 ps on `hold_*` into
-  `u_part0` and -3.3 ps from `iss_pair[13]` inside the top (FL10); the
-  top's own run reads -19.7, -5.3 and -5.8 ps on the same paths (S22). The
-  top's second repair read +4.6 ps on its global route's wires, and the
-  detailed route took the rest.
-- The partition's static drop on VSS, 0.552% against 0.5% (S21; S19:
-  0.487%), at the pair of register file clock buffers that the clock tree
-  stage stacks at each bank channel's mouth. The summed drop of both levels
-  stays within 2.5% (`make targets`).
-- Slew at the top: one pin at 0.3213 ns at SS (S22).
-- One router marker at the top, M4 spacing at a uniform memory's west edge
-  (E21, S22).
-- Partition utilization at floorplan (46.5% against 48% +- 0.5 point) and
-  the flat clock spread (`make targets`).
+- The top of the current RTL: detailed route, repair, finish and sign-off
+  (GT10 reached global route), then the flat run, `make targets`, the
+  hand-off views and the top's scan shift and four-state simulations.
+- Setup at the partition, -60.9 ps at SS on 102 endpoints (S23): the
+  exchange return inputs (`xchg_ret_entry`, budget 360 ps) through the
+  crossbar's decode and the swizzle into the output registers of the first
+  lanes, whose clocks arrive about 43 ps before the mean register arrival
+  that the input budget counts from. E20 met setup at +1.5 ps (S21) on the
+  taller floorplan.
+- The partition's static drop on VDD, 0.556% at its north-east corner
+  (S23): at the height of 114.21 um the M6 strap pairs leave the last VDD
+  strap 5.5 um below the north edge, and the last M5 straps stand 5 um in
+  from the east edge. VSS went from 0.552% to 0.47% once the register file
+  clock buffers stood on separate rails.
+- One router rule marker in the partition, M3 corner spacing at
+  `u_operand_out/swizzled[62]` (S23), which the detailed route did not
+  report.
+- On the earlier layout, the top's setup (-19.7 ps, S22) and flat setup
+  (-16.3 ps, FL10) on the exchange return, one slew pin and one router
+  marker at a uniform macro's pinless edge, for which the top's reroute now
+  has an M4 band (5841578, not yet run).
 - Release 1.0: no `make signoff` from a clean checkout has been run, and
   nothing is signed off.
+
+Changes since S22 (records D5, GT10, E22 and S23 in
+`runs/d5_reset_crossings_and_partition_rebuild.rst`):
+
+- No uniform write is granted from the fall of `rst_n` on, and each uniform
+  macro takes its enable, write, address and data from `clk` registers
+  alone; the `clk` side writes the uniform word from a copy made at the
+  request edge, which no reset clears. The hold exception on the reset
+  ports ends at the reset synchronizers' clears.
+- The partition's floorplan is sized after the synthesis buffers are
+  removed (135 x 114.21 um, 47.9%; was 135 x 117.72 um, 46.5%), and its
+  register file clock buffers stand on separate ground rails.
+- `PART_GIVEN=1` lets a top make run beside the partition's make without
+  touching the partition's stages.
 
 Changes since S20 (records X20 to FL10 in
 `runs/e20_hold_chains_and_named_pins.rst`):
