@@ -1,5 +1,5 @@
 D5 to S23: reset crossings, the partition rebuilt at 48%, and a new top
-======================================================================
+=======================================================================
 
 The build folder of E20 and E21 was empty at the start of this series, so
 both levels were built again from their RTL. Before that build, the RTL was
@@ -59,8 +59,7 @@ and on 4480557 it passes::
 
 On 4480557, ``signoff run --only lock,design,bench,coverage,mutants`` at the
 top passes (coverage 404 s, mutants 783 s at ``-j 4``), with the survivors
-14, 19 and 102 that the README explains (102 is the earlier draw's 103, the
-same condition one line higher). The early run on the top's synthesized
+14, 19 and 102 that the README explains (102 is the inverted capture condition of ``command_write``, numbered 103 in the earlier draw). The early run on the top's synthesized
 netlist passes ``exceptions``, ``constrained`` and ``sdc`` with the
 narrowed exception (8 exceptions, 496 excepted endpoints).
 
@@ -181,6 +180,11 @@ Every other check of S23 passes: hold (+11.6 ps at FF), port skew (30.3 ps
 at SS), clock slew (40.6 ps at TT), electrical, drc and lvs, equivalence,
 crossings, the bench on RTL and netlists, coverage and mutants. Power is
 75.5 mW at TT (S21: 75.9 mW). The run took 32 minutes beside CI.
+On E22, ``make scan-sim-part`` traced and shifted all 8 chains (5,997 scan
+flops, 749 or 750 long) and ``make four-state-part`` passed::
+
+   SCAN SHIFT PASS: 8 chains
+   FOUR STATE PASS
 
 Top (GT10)
 ----------
@@ -191,7 +195,7 @@ at +8.7 ps with ideal clocks. Its clock tree stage read -20.0 ps at SS and
 +9.9 ps of hold at FF, and its global route -141.4 ps at SS and -19.3 ps of
 hold at FF with no overflow (GT9: -283.0 and -41.0 ps). At placement, the
 exchange return from ``u_exchange/ret_entry[2]`` to ``u_part3`` read
-+13.8 ps through four BUFx16f repeaters (about 317 ps of wire). Its
++13.8 ps through four BUFx16f repeaters (about 280 ps from the first to the pin). Its
 detailed route was not started, because beside the partition's repair
 stage two detailed routes would not fit in memory, and it would not have
 ended before this series had to stop.

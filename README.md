@@ -75,7 +75,8 @@ every port; the uniform memories' inputs from `clk` registers alone and the
 uniform write word copied at its request edge, with `make reset-sim`
 failing on the earlier RTL and passing on the current one; the partition's
 floorplan at 48% utilization; at the partition, every sign-off check
-except slack, ir and routing (S23, where VSS now passes at 0.47%); CI. On
+except slack, ir and routing (S23, where VSS now passes at 0.47%); the
+partition's scan shift (8 chains) and four-state simulations on E22; CI. On
 the layout of bdeecea's RTL (E20, E21), which the current RTL replaces: hold in both levels' sign-off runs and in the flat
 run, port skew and clock slew at both levels, the top's static drop within
 its share, the scan shift and four-state simulations (8 and 38 chains), and
