@@ -74,7 +74,8 @@ both levels to GDS with a repair stage on each routed database; a buffer at
 every port; the uniform memories' inputs from `clk` registers alone and the
 uniform write word copied at its request edge, with `make reset-sim`
 failing on the earlier RTL and passing on the current one; the partition's
-floorplan at 48% utilization; at the partition, every sign-off check
+floorplan sized for 48% utilization (47.9% in its log, `make targets` not
+run on it); at the partition, every sign-off check
 except slack, ir and routing (S23, where VSS now passes at 0.47%); the
 partition's scan shift (8 chains) and four-state simulations on E22; CI. On
 the layout of bdeecea's RTL (E20, E21), which the current RTL replaces: hold in both levels' sign-off runs and in the flat
