@@ -33,8 +33,11 @@ rules.
      - each bank's ``rd_*``, ``wr_*`` and ``hold_*`` bits, its quarter of ``xchg_out_data``, ``xchg_ret_data`` and ``uni_data``, and two scan chains
      - Within the span of that bank, which is its two macros and the channel between them.
    * - South
-     - ``uni_valid``, ``uni_entry``, ``uni_source``, ``uni_half``, ``disp_*``, ``xchg_ret_valid``, ``xchg_ret_entry``, ``xchg_ret_source``, ``scan_en``, ``rst_n``
+     - ``uni_valid``, ``uni_entry``, ``uni_source``, ``uni_half``, ``disp_*``, ``scan_en``, ``rst_n``
      - Each group within the span of one bank.
+   * - South
+     - ``xchg_ret_valid``, ``xchg_ret_entry``, ``xchg_ret_source``
+     - At the centre of the edge, the east end of bank 1's span.
    * - South
      - ``clk``
      - Inside bank 1's channel, because the south centre falls on the backs of two macros.

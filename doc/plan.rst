@@ -385,8 +385,10 @@ uniform broadcast, dispatch and scan, 482 pins) feeds the logic above the
 row and lies over the macros on M5, above the macros' obstructions. Quarter
 k of ``xchg_out_data``, ``xchg_ret_data``, ``uni_data``, ``scan_in`` and
 ``scan_out`` lies over bank k's two macros, and the shared control buses
-(``uni_`` tags, ``disp_``, ``xchg_ret_`` tags and ``scan_en``) follow in bus
-order until every bank holds an even share, about 121 pins over 16.7 um. Their port buffers stand just above the macro row, straight
+(``uni_`` tags, ``disp_`` and ``scan_en``) follow in bus order until every
+bank holds an even share, about 121 pins over 16.7 um. The ``xchg_ret_``
+tags select the source of every lane's output registers, so they end bank
+1's share, at the centre of the edge. Their port buffers stand just above the macro row, straight
 north of their pins, so that these nets cross the macros on M5 and leave the
 channels to the banks' own nets.
 
@@ -416,8 +418,15 @@ to M7 and crosses the partitions on M7 only.
 Power grid
 ----------
 
-The partition grid has M1 rails and M5 and M6 straps at a 5.4 um pitch.
-Over each register file, whose M4 rails meet the 5.4 um grid only once,
+The partition grid has M1 and M2 rails, M5 straps at a 5.604 um pitch and M6
+straps at a 5.4 um pitch. Six M5 pitches make one bank, so every bank
+channel holds three M5 pairs, the middle one on its centre line, and no
+pair lies in a register file's halo, where a strap meets no rail. The top
+M6 pair lies in the 1.08 um pin strip along the north edge, beside the top
+rows and their port buffers, and the pairs below it stop above the pin
+strip along the south edge, where the pins over the macros need M6 for
+their first jog.
+Over each register file, whose M4 rails meet the core grid only once or twice,
 M5 straps every 1.8 um join the rails to the M6 straps. They stop 8 um above
 the macro's lower edge, where the partition's inputs cross the macro row on
 M5, and they are added after the clock tree, since in the floorplan they

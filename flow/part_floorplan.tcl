@@ -135,9 +135,17 @@ set names [lindex $south 1]
 set middle [expr {[llength $names] / 2}]
 lset south 1 [concat [lrange $names 0 [expr {$middle - 1}]] [list clk rst_n] [lrange $names $middle end]]
 set shared {}
-foreach bus {uni_valid uni_entry uni_source uni_half disp_valid disp_entry disp_zero disp_swizzle
-             xchg_ret_valid xchg_ret_entry xchg_ret_source scan_en} {
+foreach bus {uni_valid uni_entry uni_source uni_half disp_valid disp_entry disp_zero disp_swizzle scan_en} {
   lappend shared {*}[bus_bits $bus]
+}
+
+# The exchange return's entry and source select every lane's output
+# registers, so their pins end bank 1's list, at the centre of the south
+# edge. At the east end (S23) the select crossed the whole width and missed
+# setup by 60.9 ps.
+set centre {}
+foreach bus {xchg_ret_valid xchg_ret_entry xchg_ret_source} {
+  lappend centre {*}[bus_bits $bus]
 }
 
 # a bank's command pins go in its channel, beside the registers they feed;
@@ -172,7 +180,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # the shared control buses fill the banks up to an even share, in bus order,
 # because the M5 tracks at the edge over one bank's macros hold about one pin
 # per two tracks (G12 overflowed there with 158 pins over bank 2)
-set total [llength $shared]
+set total [expr {[llength $shared] + [llength $centre]}]
 foreach names $over_macros {
   incr total [llength $names]
 }
@@ -180,8 +188,9 @@ set share [expr {($total + 3) / 4}]
 set next 0
 for {set bank 0} {$bank < 4} {incr bank} {
   set names [lindex $over_macros $bank]
-  set count [expr {max(0, $share - [llength $names])}]
-  lset over_macros $bank [concat $names [lrange $shared $next [expr {$next + $count - 1}]]]
+  set tail [expr {$bank == 1 ? $centre : {}}]
+  set count [expr {max(0, $share - [llength $names] - [llength $tail])}]
+  lset over_macros $bank [concat $names [lrange $shared $next [expr {$next + $count - 1}]] $tail]
   incr next $count
 }
 if {$next < [llength $shared]} {

@@ -3,7 +3,7 @@ source [file dirname [info script]]/open.tcl
 open_database $::env(IN_DB)
 
 # register file straps
-# A register file's M4 rails meet the floorplan's grid only under its 5.4 um
+# A register file's M4 rails meet the floorplan's grid only under its
 # M5 straps, one pair a macro, and the static drop there was 0.79% (X6).
 # Straps every 1.8 um fix that, but the partition's inputs cross the macro
 # row in the band along its south edge: with straps there too, global routing
