@@ -1574,6 +1574,83 @@ routing. Area is the standard-cell area in the placed database.
      - drc passes, 1 router rule marker
      - 
      - 
+   * - DT10
+     - khiva_oc
+     - c30fb73 flow on GT10
+     - detailed route
+     - not reported
+     - not reported
+     - not reported
+     - 
+     - 0 markers
+     - 41,475
+     - 50.5%
+   * - E23
+     - khiva_oc
+     - 5841578 on DT10, views of E22
+     - repair, routed again, second repair, finish, GDS
+     - -17.8 (extracted, SDC read after the SPEF)
+     - -47
+     - +11.8 (FF)
+     - not reported
+     - 2 router markers
+     - 48,993
+     - 51.0%
+   * - S24
+     - khiva_oc
+     - 142f836 on E23, views of E22
+     - signoff, --only timing,routing (no sign-off; clocks, sdc, constrained, exceptions and routing had not ended)
+     - -17.8
+     - -47
+     - +11.8 (FF)
+     - 
+     - not known
+     - 
+     - 
+   * - FL11
+     - both
+     - S23 and S24
+     - flat timing, extracted
+     - -16.4 (SS, boundary); -7.3 (SS, top); +51.1 (SS, partition)
+     - not reported
+     - +11.8 (FF)
+     - 
+     - 
+     - 
+     - 
+   * - D6a
+     - khiva_part
+     - trial checkout, exchange return pins at the centre, M5 straps 1.8 um east, M6 centred on the core
+     - global route
+     - -55.8
+     - not reported
+     - +4.2 (FF)
+     - 45
+     - not run
+     - 51,908
+     - 62.3%
+   * - D6
+     - khiva_part
+     - trial checkout, as D6a with the M5 straps at 0.3 um
+     - global route (stopped by the stage's bar)
+     - -103.8
+     - not reported
+     - -0.3 (FF)
+     - 52
+     - not run
+     - 52,445
+     - 62.5%
+   * - D6c
+     - khiva_part
+     - 142f836 floorplan, trial checkout
+     - global route
+     - -51.4
+     - -3,111
+     - +2.1 (FF)
+     - 0
+     - not run
+     - 52,233
+     - 62.5%
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -1613,5 +1690,6 @@ The records below give the reports' own lines, the cause and the fix.
    e18_select_trees_and_view_checks
    e20_hold_chains_and_named_pins
    d5_reset_crossings_and_partition_rebuild
+   dt10_top_route_and_partition_floorplan
 
-Pictures of both levels after detailed placement (GT10 and D5) and of their final databases (E21, of bdeecea's RTL, and E22) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.
+Pictures of both levels after detailed placement (GT10 and D5) and of their final databases (E23 and E22) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.

@@ -20,28 +20,33 @@ partition is routed and repaired with no router marker (E22). Its sign-off
 run S23 misses setup at SS by 60.9 ps on 102 endpoints, the exchange return
 inputs into the output registers, its static drop on VDD by 0.056 points
 (0.556% against the partition's 0.5% share) at its north-east corner, and
-has one router rule marker. The top of the current
-RTL has reached global route (GT10, overflow 0) and has not been routed in
-detail, repaired or signed off. The top, flat and hand-off figures below
-(E21, S22, FL10) are of the layout of the RTL before that change (commit
-bdeecea), on the partition of E20, and stand until the new top is signed
-off. Every miss stands in `signoff/pending` with its figure and cause.
+has one router rule marker. The top of the current RTL is routed and
+repaired against E22's views (E23): its finish stage reads -17.8 ps of setup
+at SS on 5 endpoints and +11.8 ps of hold at FF, with 2 router markers.
+Its sign-off timing run (S24, `--only timing,routing`, no sign-off) gives the same setup and hold and one slew pin in each corner, and the flat run across both levels (FL11) misses setup at SS by 16.4 ps across the boundary and 7.3 ps in the top, with every hold check met. The partition floorplan of commit 142f836 puts the exchange return pins at the
+centre of the south edge and changes the strap pattern for both misses; it
+reached global route in a trial (D6c: -51.4 ps before repair, overflow 0,
+against D5's -66.7 ps and 1) and is not yet routed. The static drop, power,
+SLVT and hand-off figures of the top below (S22, `make targets` on E20 and
+E21) are of the layout of the RTL before commit 4480557. Every miss stands in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | layout of bdeecea's RTL: setup at SS -16.3 ps across the boundary (the exchange return into `u_part3`), -3.3 ps in the top (an issue input), +44.5 ps in the partitions; setup at FF met; hold met at SS and FF (+11.0 ps at FF) | FL10, `make flat-timing` on S21 and S22 |
+| Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -16.4 ps across the boundary (a hold select into `u_part0`), -7.3 ps in the top (a bank scheduler register) and on the exchange return into `u_part3`, +51.1 ps in the partitions; setup at FF met; hold met at SS and FF (+11.8 ps at FF) | FL11, `make flat-timing` on S23 and S24 |
 | Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -60.9 ps (SS, 102 of 13,186 endpoints, the exchange return inputs into the output registers), hold +11.6 ps (FF) | S23, c30fb73 on E22 |
 | Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -61.2 ps, +11.6 ps, with the SDC read after the wires | E22, c30fb73 |
 | Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -66.7 ps, +0.3 ps; overflow 1 | D5's global route, c30fb73 |
-| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | layout of bdeecea's RTL: setup -19.7 ps (SS, 3 endpoints: the exchange return into `u_part3`, an issue input, a hold select into `u_part0`); hold met at every corner (+16.1 ps at FF) | S22, c984ff0 on E21 with E20's views |
-| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | layout of bdeecea's RTL: -19.7 ps, +16.1 ps, with the SDC read after the wires | E21, ffca10b |
+| Clock `clk`, khiva_part, global route, floorplan of 142f836 | setup at SS, hold at FF >= 0; overflow 0 | -51.4 ps, +2.1 ps; overflow 0 (the exchange return paths -22.9 ps, D5: -66.7 ps) | D6c, trial checkout, not routed |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -17.8 ps (SS, 5 of 10,956 endpoints, 47.3 ps in all); hold met at every corner (+11.8 ps at FF) | S24, `--only timing,routing` on E23 with E22's views |
+| Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -17.8 ps (5 endpoints: a hold select into `u_part0`, the exchange return into `u_part3`, two bank scheduler registers), +11.8 ps, with the SDC read after the wires (E21 on bdeecea's RTL: -19.7 ps, +16.1 ps) | E23, 5841578 on DT10 with E22's views |
 | Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -141.4 ps, -19.3 ps; overflow 0 | GT10, 4480557 RTL with D5's views |
-| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (30.3 ps, clock slew 40.6 ps, S23); top passes on the layout of bdeecea's RTL (32.4 ps, clock slew 27.6 ps, S22) | S23, S22 |
-| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (S23); top, layout of bdeecea's RTL, 1 pin at SS, 0.3213 ns at a repeater input, none at TT and FF (S22; S20: 4 at SS) | S21, S22 |
+| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (30.3 ps, clock slew 40.6 ps, S23); top not yet judged on E23 (S24's `clocks` check had not ended when this series ended); on bdeecea's RTL it passed (32.4 ps, clock slew 27.6 ps, S22) | S23, S22 |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (S23); top 1 pin in every corner, `u_part3/uni_data[94]` at 0.3349 ns at SS (S24; S22 on bdeecea's RTL: 1 pin at SS) | S23, S24 |
 | A buffer or pad at every port | every port that switches | passes at both levels | S23, S22 |
-| Router markers, DRC, LVS | none beyond a stock block's | partition 1 rule marker (M3 corner spacing), drc and lvs pass (S23); top, layout of bdeecea's RTL, 1 M4 marker at a uniform memory's west edge, drc and lvs pass (E21, S22) | S21, S22 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition 1 rule marker (M3 corner spacing), drc and lvs pass (S23); top of the current RTL 2 M3 markers at the uniform macros' north band after its repair (E23), drc and lvs not run on it; on bdeecea's RTL 1 M4 marker, drc and lvs pass (S22) | S23, E23, S22 |
 | Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.47% VSS, 0.556% VDD (fails its share, S23; S21: 0.552% VSS, 0.360% VDD); top, layout of bdeecea's RTL, 1.58% VSS, 1.23% VDD (S22); summed with S21 2.129% VSS, 1.588% VDD | S23, S22, `make targets` on S21 and S22 |
 | Partition power, workload | estimate | 75.5 mW at TT | S23 |
 | Block power, workload | estimate | layout of bdeecea's RTL: 329.2 mW at TT, each partition counted at its own 75.9 mW (S21) | S22 |
@@ -77,7 +82,9 @@ failing on the earlier RTL and passing on the current one; the partition's
 floorplan sized for 48% utilization (47.9% in its log, `make targets` not
 run on it); at the partition, every sign-off check
 except slack, ir and routing (S23, where VSS now passes at 0.47%); the
-partition's scan shift (8 chains) and four-state simulations on E22; CI. On
+partition's scan shift (8 chains) and four-state simulations on E22; the
+top of the current RTL routed and repaired to GDS (E23) with hold met at
+every corner in its sign-off timing run and in the flat run (S24, FL11); CI. On
 the layout of bdeecea's RTL (E20, E21), which the current RTL replaces: hold in both levels' sign-off runs and in the flat
 run, port skew and clock slew at both levels, the top's static drop within
 its share, the scan shift and four-state simulations (8 and 38 chains), and
@@ -85,27 +92,29 @@ the hand-off views (`make handoff`).
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
-- The top of the current RTL: detailed route, repair, finish and sign-off
-  (GT10 reached global route), then the flat run, `make targets`, the
-  hand-off views and the top's scan shift and four-state simulations.
+- The partition of the floorplan of 142f836, which reached global route in a
+  trial (D6c), then the top against its views: the pins and the LEF's
+  supply straps move, so the top is built again from its floorplan.
 - Setup at the partition, -60.9 ps at SS on 102 endpoints (S23): the
-  exchange return inputs (`xchg_ret_entry`, budget 360 ps) through the
-  crossbar's decode and the swizzle into the output registers of the first
-  lanes, whose clocks arrive about 43 ps before the mean register arrival
-  that the input budget counts from. E20 met setup at +1.5 ps (S21) on the
-  taller floorplan.
+  exchange return tags (`xchg_ret_entry`, budget 360 ps), whose pins stood
+  at the south-east corner, select every lane's output registers across the
+  whole width. Their pins now stand at the centre, where D6c's global route
+  reads -22.9 ps on those paths against D5's -66.7 ps.
 - The partition's static drop on VDD, 0.556% at its north-east corner
-  (S23): at the height of 114.21 um the M6 strap pairs leave the last VDD
-  strap 5.5 um below the north edge, and the last M5 straps stand 5 um in
-  from the east edge. VSS went from 0.552% to 0.47% once the register file
-  clock buffers stood on separate rails.
+  (S23), where the last VDD M6 strap stood 4.4 um below the top row. In
+  142f836 the top M6 pair lies in the north pin strip and every bank channel
+  has three M5 pairs; a placement probe reads 0.314% on VDD and 0.331% on
+  VSS on D6c against 0.490% and 0.461% on D5, which is not a sign-off
+  figure.
 - One router rule marker in the partition, M3 corner spacing at
   `u_operand_out/swizzled[62]` (S23), which the detailed route did not
   report.
-- On the earlier layout, the top's setup (-19.7 ps, S22) and flat setup
-  (-16.3 ps, FL10) on the exchange return, one slew pin and one router
-  marker at a uniform macro's pinless edge, for which the top's reroute now
-  has an M4 band (5841578, not yet run).
+- The top of the current RTL (E23, S24): setup -17.8 ps at SS on a hold
+  select into `u_part0` and the exchange return into `u_part3`, one slew
+  pin (`u_part3/uni_data[94]`, 0.3349 ns at SS), two M3 router markers at
+  the uniform macros' north band, and the flat run's -16.4 ps across the
+  boundary (FL11). Its whole sign-off run, `make targets`, the hand-off
+  views and its scan shift and four-state simulations were not run on it.
 - Release 1.0: no `make signoff` from a clean checkout has been run, and
   nothing is signed off.
 
@@ -299,7 +308,9 @@ and on two cases that must fail (one macro lifted off the south edge, one
 pin moved under a supply strap), and
 `signoff run --early` at both levels. At the top, the early run has no
 partition views in CI, so paths into the partitions are not judged there (its
-notes say so). It ends with a line `ci: N passed, N failed`.
+notes say so). The function checks and the flow steps run as two groups side
+by side, each step printing its time, and the run ends with a line
+`ci: N passed, N failed, T s` (981 s on a clean clone of 142f836).
 
 ## The project's own checks
 
