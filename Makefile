@@ -32,7 +32,7 @@ OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
 .PHONY: place part-place top-place part-gpl part-abstract synth top-synth clean-part clean-top FORCE
-.PHONY: part-cts part-route part-eco part-final top-cts top-route top-eco top-final top-database
+.PHONY: part-cts part-route part-eco part-fix part-final top-cts top-route top-eco top-fix top-final top-database
 
 place: part-place top-place
 part-gpl: $(PART)/3_gpl.odb
@@ -43,11 +43,13 @@ synth: $(PART)/1_synth.v $(TOP)/1_synth.v
 part-cts: $(PART)/7_cts.odb
 part-route: $(PART)/9_drt.odb
 part-eco: $(PART)/9_eco.odb
+part-fix: $(PART)/9_fix.odb
 part-final: $(PART)/6_final.gds
 top-synth: $(TOP)/1_synth.v
 top-cts: $(TOP)/7_cts.odb
 top-route: $(TOP)/9_drt.odb
 top-eco: $(TOP)/9_eco.odb
+top-fix: $(TOP)/9_fix.odb
 top-final: $(TOP)/6_final.gds
 top-database: $(TOP)/6_final.odb
 
@@ -128,9 +130,14 @@ $(PART)/inputs/eco.route.md5: $(PART)/9_drt.odb $(PART_CONSTRAINTS) $(COMMON) fl
 $(PART)/9_eco.odb: $(PART)/inputs/eco.route.md5
 	$(call run,9_eco,$(PART),env IN_DB=$(PART)/9_drt.odb $(ROUTE_ENV),$(OPENROAD) flow/eco.tcl)
 
-$(PART)/inputs/final.route.md5: $(PART)/9_eco.odb $(PART_CONSTRAINTS) $(COMMON) flow/finish.tcl FORCE
+# the last misses repaired on the extracted wires, routing only what changes
+$(PART)/inputs/fix.route.md5: $(PART)/9_eco.odb $(PART_CONSTRAINTS) $(COMMON) flow/eco_fix.tcl FORCE
+$(PART)/9_fix.odb: $(PART)/inputs/fix.route.md5
+	$(call run,9_fix,$(PART),env IN_DB=$(PART)/9_eco.odb $(ROUTE_ENV),$(OPENROAD) flow/eco_fix.tcl)
+
+$(PART)/inputs/final.route.md5: $(PART)/9_fix.odb $(PART_CONSTRAINTS) $(COMMON) flow/finish.tcl FORCE
 $(PART)/6_final.odb: $(PART)/inputs/final.route.md5
-	$(call run,10_final,$(PART),env IN_DB=$(PART)/9_eco.odb $(ROUTE_ENV),$(OPENROAD) flow/finish.tcl)
+	$(call run,10_final,$(PART),env IN_DB=$(PART)/9_fix.odb $(ROUTE_ENV),$(OPENROAD) flow/finish.tcl)
 
 $(PART)/6_final.def $(PART)/6_final.spef: $(PART)/6_final.odb ;
 
@@ -232,9 +239,13 @@ $(TOP)/inputs/eco.route.md5: $(TOP)/9_drt.odb $(PART_VIEWS) $(TOP_CONSTRAINTS) $
 $(TOP)/9_eco.odb: $(TOP)/inputs/eco.route.md5
 	$(call run,9_eco,$(TOP),env IN_DB=$(TOP)/9_drt.odb $(TOP_ECO_ENV),$(OPENROAD) flow/eco.tcl)
 
-$(TOP)/inputs/final.route.md5: $(TOP)/9_eco.odb $(PART_VIEWS) $(TOP_CONSTRAINTS) $(COMMON) flow/finish.tcl FORCE
+$(TOP)/inputs/fix.route.md5: $(TOP)/9_eco.odb $(PART_VIEWS) $(TOP_CONSTRAINTS) $(COMMON) flow/eco_fix.tcl FORCE
+$(TOP)/9_fix.odb: $(TOP)/inputs/fix.route.md5
+	$(call run,9_fix,$(TOP),env IN_DB=$(TOP)/9_eco.odb $(TOP_ECO_ENV),$(OPENROAD) flow/eco_fix.tcl)
+
+$(TOP)/inputs/final.route.md5: $(TOP)/9_fix.odb $(PART_VIEWS) $(TOP_CONSTRAINTS) $(COMMON) flow/finish.tcl FORCE
 $(TOP)/6_final.odb: $(TOP)/inputs/final.route.md5
-	$(call run,10_final,$(TOP),env IN_DB=$(TOP)/9_eco.odb $(TOP_ECO_ENV),$(OPENROAD) flow/finish.tcl)
+	$(call run,10_final,$(TOP),env IN_DB=$(TOP)/9_fix.odb $(TOP_ECO_ENV),$(OPENROAD) flow/finish.tcl)
 
 $(TOP)/6_final.def $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
 

@@ -253,8 +253,8 @@ foreach layer_name {M3 M5} clearance {0.126 0.144} {
   }
 }
 
-# The north pins come in groups of 24 on each layer, 5.4 um apart, and the
-# gaps between groups take a column of each net where they are wide enough
+# The partition's north pins stand in groups between its M5 supply pairs, and
+# the gaps between groups take a column of each net where they are wide enough
 set pair [expr {[dbu 0.192] / $grid}]
 set places {}
 set single 0
