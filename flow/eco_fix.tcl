@@ -102,8 +102,7 @@ proc swap_to_slvt {inst} {
 
 # The global router follows every cell swap from its database callbacks,
 # and without an incremental session open it crashed there (F2 on E22 and
-# E23). The session changes guides at most, and no
-# wire. The top's partitions count as core cells while the router is set
+# E23). The top's partitions count as core cells while the router is set
 # up, as in the routing stages.
 set top_layer [expr {$design eq "khiva_part" ? "M6" : "M7"}]
 set_global_routing_layer_adjustment M2 0.25
@@ -148,13 +147,9 @@ for {set round 1} {$round <= 3 && [misses] > 0} {incr round} {
   record_state $handle "round $round"
 }
 
-foreach master $shown_as_core {
-  $master setType CORE
-}
-global_route -end_incremental -allow_congestion
-foreach master $shown_as_core {
-  $master setType BLOCK
-}
+# The incremental session is left open: closing it routes the swapped
+# cells' nets again globally and removes their detailed wires (F4, where
+# 65 nets were left without wires).
 
 # swaps only between flavours of one cell
 set changed 0
@@ -174,6 +169,11 @@ foreach inst [$block getInsts] {
 }
 if {[llength [$block getInsts]] != [dict size $masters]} {
   utl::error FLW 116 "eco fix: the cell count changed"
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    utl::error FLW 117 "eco fix: net [$net getName] has lost its wires"
+  }
 }
 puts $handle "cells swapped to another flavour $changed"
 close $handle
