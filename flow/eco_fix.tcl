@@ -87,69 +87,91 @@ proc limit_pins {} {
   }
   return $pins
 }
+
+# Clock tree cells, registers and clock gates keep their flavour, so that
+# the tree's arrivals stay as built.
 proc swap_to_slvt {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
     return 0
   }
-  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-  if {$master eq "NULL"} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} {
     return 0
   }
-  $inst swapMaster $master
+  set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$faster eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $faster
   return 1
 }
+proc pin_inst {pin} {
+  return [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+}
 
-# The global router follows every cell swap from its database callbacks,
-# and without an incremental session open it crashed there (F2 on E22 and
-# E23). The top's partitions count as core cells while the router is set
-# up, as in the routing stages.
-set top_layer [expr {$design eq "khiva_part" ? "M6" : "M7"}]
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4-$top_layer 0.1
-set shown_as_core {}
-if {$design eq "khiva_oc"} {
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[$master getType] eq "BLOCK"} {
-        lappend shown_as_core $master
+# The swaps are made on the database directly. The resizer's own swaps
+# (repair_timing -sequence vt_swap) crashed in the global router's database
+# callback (F2), and inside an incremental global route they removed the
+# detailed wires of the nets that they touched (F4: 65 nets without wires).
+set swaps {}
+for {set round 1} {$round <= 3 && [misses] > 0} {incr round} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set inst [pin_inst $pin]
+      if {$inst ne "NULL" && [swap_to_slvt $inst]} {
+        lappend swaps $inst
+        incr swapped
       }
     }
   }
-}
-foreach master $shown_as_core {
-  $master setType CORE
-}
-global_route -start_incremental -allow_congestion
-foreach master $shown_as_core {
-  $master setType BLOCK
-}
-
-for {set round 1} {$round <= 3 && [misses] > 0} {incr round} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_last_gasp
-  set swapped 0
+  set drivers 0
   foreach pin [limit_pins] {
-    set net [get_nets -quiet -of_objects $pin]
-    set driver_inst ""
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set driver_inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
-    }
-    if {$driver_inst ne "" && $driver_inst ne "NULL" && [swap_to_slvt $driver_inst]} {
-      incr swapped
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set inst [pin_inst $driver]
+      if {$inst ne "NULL" && [swap_to_slvt $inst]} {
+        lappend swaps $inst
+        incr drivers
+      }
     }
   }
-  puts $handle "round $round: $swapped drivers of pins over a limit swapped to SLVT"
-  # every wire is as extracted, so the swapped cells' nets are read again
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
+  puts $handle "round $round: $swapped cells on failing paths and $drivers drivers of pins over a limit swapped to SLVT"
   record_state $handle "round $round"
+  if {$swapped + $drivers == 0} {
+    break
+  }
 }
 
-# The incremental session is left open: closing it routes the swapped
-# cells' nets again globally and removes their detailed wires (F4, where
-# 65 nets were left without wires).
+# a swap on a path that now misses hold goes back
+set restored 0
+if {[sta::endpoint_violation_count min] > 0} {
+  set hold_insts {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_cells -quiet -of_objects $pin] ne ""} {
+        lappend hold_insts [pin_inst $pin]
+      }
+    }
+  }
+  foreach inst $swaps {
+    if {$inst in $hold_insts} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+      incr restored
+    }
+  }
+  puts $handle "swaps restored on paths that miss hold $restored"
+  record_state $handle restored
+}
 
 # swaps only between flavours of one cell
 set changed 0
