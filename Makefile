@@ -130,8 +130,8 @@ $(PART)/inputs/eco.route.md5: $(PART)/9_drt.odb $(PART_CONSTRAINTS) $(COMMON) fl
 $(PART)/9_eco.odb: $(PART)/inputs/eco.route.md5
 	$(call run,9_eco,$(PART),env IN_DB=$(PART)/9_drt.odb $(ROUTE_ENV),$(OPENROAD) flow/eco.tcl)
 
-# the last misses repaired on the extracted wires, routing only what changes
-$(PART)/inputs/fix.route.md5: $(PART)/9_eco.odb $(PART_CONSTRAINTS) $(COMMON) flow/eco_fix.tcl FORCE
+# the last misses mended by flavour swaps on the extracted wires
+$(PART)/inputs/fix.route.md5: $(PART)/9_eco.odb $(PART_CONSTRAINTS) $(COMMON) flow/eco_fix.tcl flow/extract.tcl FORCE
 $(PART)/9_fix.odb: $(PART)/inputs/fix.route.md5
 	$(call run,9_fix,$(PART),env IN_DB=$(PART)/9_eco.odb $(ROUTE_ENV),$(OPENROAD) flow/eco_fix.tcl)
 
@@ -239,7 +239,7 @@ $(TOP)/inputs/eco.route.md5: $(TOP)/9_drt.odb $(PART_VIEWS) $(TOP_CONSTRAINTS) $
 $(TOP)/9_eco.odb: $(TOP)/inputs/eco.route.md5
 	$(call run,9_eco,$(TOP),env IN_DB=$(TOP)/9_drt.odb $(TOP_ECO_ENV),$(OPENROAD) flow/eco.tcl)
 
-$(TOP)/inputs/fix.route.md5: $(TOP)/9_eco.odb $(PART_VIEWS) $(TOP_CONSTRAINTS) $(COMMON) flow/eco_fix.tcl FORCE
+$(TOP)/inputs/fix.route.md5: $(TOP)/9_eco.odb $(PART_VIEWS) $(TOP_CONSTRAINTS) $(COMMON) flow/eco_fix.tcl flow/extract.tcl FORCE
 $(TOP)/9_fix.odb: $(TOP)/inputs/fix.route.md5
 	$(call run,9_fix,$(TOP),env IN_DB=$(TOP)/9_eco.odb $(TOP_ECO_ENV),$(OPENROAD) flow/eco_fix.tcl)
 

@@ -8,11 +8,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 file mkdir $out_dir/reports
 
-# timing from the routed wires, as in the repair stage
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# timing from the routed wires
+# Extraction drops the router's patch shapes from the database that it
+# reads (F5 wrote 1,639 of the repair stage's 109,151), so the wires are
+# extracted in a session of their own and this one only reads the SPEF.
 set spef $out_dir/9_fix.routed.spef
-write_spef $spef
+file mkdir $out_dir/logs
+exec env IN_DB=$::env(IN_DB) SPEF_OUT=$spef openroad -no_init -exit \
+  [file dirname [info script]]/extract.tcl >& $out_dir/logs/9_fix.extract.log
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 foreach corner {ss ff} {
