@@ -1643,14 +1643,146 @@ routing. Area is the standard-cell area in the placed database.
    * - D6c
      - khiva_part
      - 142f836 floorplan, trial checkout
-     - global route
+     - global route; routed in detail in the next series
      - -51.4
      - -3,111
      - +2.1 (FF)
      - 0
-     - not run
+     - 0 router markers after detailed route
      - 52,233
      - 62.5%
+   * - S25
+     - khiva_oc
+     - 278b12d on E23, views of E22
+     - signoff, whole run: SIGNOFF FAIL (clocks failed; routing, slack, electrical, levels open)
+     - -17.8
+     - -47
+     - +11.8 (FF)
+     - 
+     - 2 router markers; drc passes
+     - 38,686 placed cells
+     - 51.0%
+   * - F1
+     - khiva_part
+     - fix stage, first version (not committed), on E22
+     - repair on extracted wires; detailed route of 299 nets among kept wires ended by the memory limit
+     - -49.4 (estimate)
+     - -2,242 (estimate)
+     - +11.6 (FF)
+     - 
+     - not reached
+     - 
+     - 
+   * - F2
+     - both
+     - fix stage with the resizer's flavour swaps, on E22 and E23
+     - crashed at the first swap (global router callback)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F3
+     - both
+     - abf235e, on E22 and E23
+     - fix stage, resizer's flavour swaps in an incremental global route; swapped nets lost their wires
+     - E23 -17.8, E22 -61.2
+     - E23 -36.2, E22 -2,160
+     - +11.8, +11.6 (FF)
+     - 
+     - wires lost
+     - 
+     - 
+   * - E24
+     - khiva_part
+     - 142f836 on D6c
+     - repair stage, extracted by the finish stage
+     - -42.9
+     - -406
+     - +11.8 (FF)
+     - 
+     - 0 router markers
+     - 54,267
+     - 63.9%
+   * - F4
+     - khiva_part
+     - abf235e on E24
+     - fix stage, resizer's flavour swaps; 65 nets lost their wires
+     - -23.2 (estimate)
+     - -191 (estimate)
+     - +11.8 (FF)
+     - 
+     - wires lost
+     - 54,267
+     - 63.9%
+   * - F5
+     - khiva_part
+     - 88427ec on E24
+     - fix stage (44 cells swapped to SLVT), finish, views
+     - -23.2
+     - -191
+     - +11.8 (FF)
+     - 
+     - 0 router markers
+     - 54,267
+     - 63.9%
+   * - GT11
+     - khiva_oc
+     - 4480557 RTL, 278b12d flow, views of D6c's placement and clock tree
+     - global route
+     - -145.0
+     - not reported
+     - -31.5 (FF)
+     - 0
+     - not run
+     - 41,094
+     - 50.5%
+   * - S26
+     - khiva_part
+     - 88427ec on F5
+     - signoff, stopped after lvs failed gds/wires (4 M2 shapes of the database missing from the GDS: F5 had lost the router's patches)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F6
+     - khiva_part
+     - b9d6e09 on E24
+     - fix stage (44 cells swapped to SLVT, extraction in a session of its own), finish, views
+     - -23.2
+     - -191
+     - +11.8 (FF)
+     - 
+     - 0 router markers
+     - 54,267
+     - 63.9%
+   * - S27
+     - khiva_part
+     - b9d6e09 on F6
+     - signoff: SIGNOFF FAIL (electrical failed, slack open; ir and routing pass, with their pending rows to remove)
+     - -23.1
+     - -190
+     - +11.8 (FF)
+     - 
+     - 0; drc and lvs pass
+     - 
+     - 
+   * - DT11
+     - khiva_oc
+     - 4480557 RTL, 278b12d flow, on GT11
+     - detailed route
+     - not extracted
+     - 
+     - 
+     - 
+     - 0 router markers
+     - 41,094
+     - 50.5%
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -1691,5 +1823,6 @@ The records below give the reports' own lines, the cause and the fix.
    e20_hold_chains_and_named_pins
    d5_reset_crossings_and_partition_rebuild
    dt10_top_route_and_partition_floorplan
+   s25_top_signoff_and_fix_stage
 
-Pictures of both levels after detailed placement (GT10 and D5) and of their final databases (E23 and E22) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.
+Pictures of both levels after detailed placement (GT11 and D6c) and of their final databases (E23 and F5) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.

@@ -10,46 +10,45 @@ the register file and carries the L1 load-return bus from south to north in
 two cycles. The design is a top level, `khiva_oc`, and four copies of one
 hardened partition, `khiva_part`, each serving four lanes.
 
-![khiva_part after detailed routing and repair (run E22): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
+![khiva_part after detailed routing, repair and the fix stage (run F5, floorplan of 142f836): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
 The design is **not signed off**. The RTL was changed at commit 4480557 so
 that no reset reaches a uniform memory's pins between clock edges or changes
 the word of a uniform write at its request edge (Resets in the interface
-specification), and both levels were built again from synthesis. The
-partition is routed and repaired with no router marker (E22). Its sign-off
-run S23 misses setup at SS by 60.9 ps on 102 endpoints, the exchange return
-inputs into the output registers, its static drop on VDD by 0.056 points
-(0.556% against the partition's 0.5% share) at its north-east corner, and
-has one router rule marker. The top of the current RTL is routed and
-repaired against E22's views (E23): its finish stage reads -17.8 ps of setup
-at SS on 5 endpoints and +11.8 ps of hold at FF, with 2 router markers.
-Its sign-off timing run (S24, `--only timing,routing`, no sign-off) gives the same setup and hold and one slew pin in each corner, and the flat run across both levels (FL11) misses setup at SS by 16.4 ps across the boundary and 7.3 ps in the top, with every hold check met. The partition floorplan of commit 142f836 puts the exchange return pins at the
-centre of the south edge and changes the strap pattern for both misses; it
-reached global route in a trial (D6c: -51.4 ps before repair, overflow 0,
-against D5's -66.7 ps and 1) and is not yet routed. The static drop, power,
-SLVT and hand-off figures of the top below (S22, `make targets` on E20 and
-E21) are of the layout of the RTL before commit 4480557. Every miss stands in `signoff/pending` with its
-figure and cause.
+specification), and both levels were built again from synthesis. Both
+levels of that RTL have had whole sign-off runs. The top of E23, repaired
+against the views of the partition E22, fails (S25): setup at SS misses by
+17.8 ps on 5 endpoints, one load-return register is clocked 53.8 ps before
+the port registers' mean against 50 ps, one pin is over the slew limit and
+two router markers remain, while DRC, LVS, the crossings and its static
+drop pass. The flat run across E22 and E23 (FL11) misses setup at SS by
+16.4 ps across the boundary. The partition of the floorplan of commit
+142f836, which moves the exchange return pins to the centre of the south
+edge and changes the strap pattern, is now routed, repaired and fixed
+(F6): its finish stage reads -23.2 ps of setup at SS against E22's
+-61.2 ps, with no router marker. Its sign-off run S27 passes DRC, LVS, routing, clocks and its share of the static drop (0.465% on VSS, 0.355% on VDD), and fails on slew (26 crossbar input pins over 0.32 ns at SS, 46 at FF, where E22 had none) and on setup (-23.1 ps on 18 endpoints). The top is
+built again against its views and routed in detail with no router marker (GT11, DT11);
+its repair, finish and sign-off are still to run. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Flat timing, both levels, extracted | setup and hold >= 0 at SS and FF | setup at SS -16.4 ps across the boundary (a hold select into `u_part0`), -7.3 ps in the top (a bank scheduler register) and on the exchange return into `u_part3`, +51.1 ps in the partitions; setup at FF met; hold met at SS and FF (+11.8 ps at FF) | FL11, `make flat-timing` on S23 and S24 |
-| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -60.9 ps (SS, 102 of 13,186 endpoints, the exchange return inputs into the output registers), hold +11.6 ps (FF) | S23, c30fb73 on E22 |
-| Clock `clk`, khiva_part, extracted after the repair stage | setup at SS, hold at FF >= 0 | -61.2 ps, +11.6 ps, with the SDC read after the wires | E22, c30fb73 |
-| Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -66.7 ps, +0.3 ps; overflow 1 | D5's global route, c30fb73 |
-| Clock `clk`, khiva_part, global route, floorplan of 142f836 | setup at SS, hold at FF >= 0; overflow 0 | -51.4 ps, +2.1 ps; overflow 0 (the exchange return paths -22.9 ps, D5: -66.7 ps) | D6c, trial checkout, not routed |
-| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -17.8 ps (SS, 5 of 10,956 endpoints, 47.3 ps in all); hold met at every corner (+11.8 ps at FF) | S24, `--only timing,routing` on E23 with E22's views |
+| Clock `clk`, khiva_part, sign-off | setup and hold at SS, TT, FF >= 0 | setup -23.1 ps (SS, 18 of 13,186 endpoints, 190.2 ps in all, the exchange return inputs into the output registers first), hold +11.8 ps (FF); on E22, -60.9 ps on 102 endpoints (S23) | S27 on F6, b9d6e09 |
+| Clock `clk`, khiva_part, extracted after the repair and fix stages | setup at SS, hold at FF >= 0 | -42.9 ps after the repair stage (E24), -23.2 ps after the fix stage, +11.8 ps (F6) | E24, F6 |
+| Clock `clk`, khiva_part, global route | setup at SS, hold at FF >= 0; overflow 0 | -51.4 ps, +2.1 ps; overflow 0 (the exchange return paths -22.9 ps, against -66.7 ps on the floorplan before 142f836) | D6c, 142f836 |
+| Clock `clk`, khiva_oc, sign-off | setup and hold at SS, TT, FF >= 0 | setup -17.8 ps (SS, 5 of 10,956 endpoints, 47.3 ps in all); hold met at every corner (+11.8 ps at FF) | S25 on E23 with E22's views |
 | Clock `clk`, khiva_oc, extracted after the repair stage | setup at SS, hold at FF >= 0 | -17.8 ps (5 endpoints: a hold select into `u_part0`, the exchange return into `u_part3`, two bank scheduler registers), +11.8 ps, with the SDC read after the wires (E21 on bdeecea's RTL: -19.7 ps, +16.1 ps) | E23, 5841578 on DT10 with E22's views |
-| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -141.4 ps, -19.3 ps; overflow 0 | GT10, 4480557 RTL with D5's views |
-| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (30.3 ps, clock slew 40.6 ps, S23); top not yet judged on E23 (S24's `clocks` check had not ended when this series ended); on bdeecea's RTL it passed (32.4 ps, clock slew 27.6 ps, S22) | S23, S22 |
-| Slew and capacitance | 0.32 ns, Liberty limits | partition passes (S23); top 1 pin in every corner, `u_part3/uni_data[94]` at 0.3349 ns at SS (S24; S22 on bdeecea's RTL: 1 pin at SS) | S23, S24 |
-| A buffer or pad at every port | every port that switches | passes at both levels | S23, S22 |
-| Router markers, DRC, LVS | none beyond a stock block's | partition 1 rule marker (M3 corner spacing), drc and lvs pass (S23); top of the current RTL 2 M3 markers at the uniform macros' north band after its repair (E23), drc and lvs not run on it; on bdeecea's RTL 1 M4 marker, drc and lvs pass (S22) | S23, E23, S22 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.47% VSS, 0.556% VDD (fails its share, S23; S21: 0.552% VSS, 0.360% VDD); top, layout of bdeecea's RTL, 1.58% VSS, 1.23% VDD (S22); summed with S21 2.129% VSS, 1.588% VDD | S23, S22, `make targets` on S21 and S22 |
-| Partition power, workload | estimate | 75.5 mW at TT | S23 |
-| Block power, workload | estimate | layout of bdeecea's RTL: 329.2 mW at TT, each partition counted at its own 75.9 mW (S21) | S22 |
+| Clock `clk`, khiva_oc, global route | setup at SS, hold at FF >= 0; overflow 0 | -145.0 ps, -31.5 ps; overflow 0; then routed in detail with no marker (DT11) | GT11, 4480557 RTL with D6c's views |
+| Port skew at port registers, clock slew | 50 ps, 60 ps at TT | partition passes (28.0 ps, clock slew 49.7 ps, S27); top fails port skew at SS with 53.8 ps at one load-return register, `u_ldret_station1/out_valid` (41.9 ps at TT, 35.2 ps at FF), clock slew 39.7 ps passes (S25) | S27, S25 |
+| Slew and capacitance | 0.32 ns, Liberty limits | partition 26 pins at SS, 28 at TT, 46 at FF, worst `u_xbar/_28609_/C1` at 0.3501 ns at SS (S27; E22 passed in S23); top 1 pin in every corner, `u_part3/uni_data[94]` at 0.3349 ns at SS (S25) | S27, S25 |
+| A buffer or pad at every port | every port that switches | passes at both levels | S27, S25 |
+| Router markers, DRC, LVS | none beyond a stock block's | partition no marker, drc and lvs pass (S27; E22 had 1 M3 marker in S23); top 2 M3 markers at the uniform macros' north band, drc and lvs pass (S25) | S27, S25 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.465% VSS, 0.355% VDD (S27; E22: 0.468% and 0.556%, S23); top 1.553% VSS, 1.262% VDD (S25, with E22's views); summed on E22 and E23 2.021% VSS, 1.818% VDD | S27, S25, `make targets` on S23 and S25 |
+| Partition power, workload | estimate | 75.6 mW at TT | S27 |
+| Block power, workload | estimate | 327.4 mW at TT, each partition counted at its own 75.5 mW (S23) | S25 |
 | Partition register clock insertion | as low as the tree allows | 137.4 ps (register file read clocks) to 403.1 ps at SS; mean register arrival 344.7 ps (S8); 297.9 ps of latency in E18's views | E7, S8, E18 |
 | Throughput, two-source pairs in distinct banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `workload`, S23 and the top's function run on 4480557 |
 | Throughput, balanced banks | 1,000 pairs per 1,000 cycles | 1,000 | bench `balanced`, S23 and the top's function run on 4480557 |
@@ -57,9 +56,9 @@ figure and cause.
 | Shuffled operands | at most 9 cycles | 8 | bench, all runs, S23 |
 | Write-back to readable | at most 4 cycles | 4 | bench, all runs, S23 |
 | Per-bank grant among all waiting requests | one cycle | one cycle (assertion in `oc_bank_sched`, no failure in any run) | bench, S23 |
-| Partition utilization at floorplan | 48% | 47.9% cells and macros after the synthesis buffers are removed (135 x 114.21 um, floorplan log); `make targets` not run on it (E20: 46.5%) | D5 |
+| Partition utilization at floorplan | 48% | 47.9% cells and macros after the synthesis buffers are removed (135 x 114.21 um) | `make targets` on E22 |
 | Partition outline | at most 16,000 um2 | 15,418 um2 | S23 (goals) |
-| SLVT share of cells | at most 28% | 11.5% partition, 4.1% top, 10.3% of both levels | `make targets` on E20 and E21 |
+| SLVT share of cells | at most 28% | 11.9% partition, 4.2% top, 10.7% of both levels | `make targets` on E22 and E23 |
 | Partition cells (synthesis) | lock plans 48,000 | 37,547 | S23 |
 | Top cells (synthesis, partitions as black boxes) | lock plans 34,000 | 13,026 | T3 |
 | Uncertainty setup 30 ps, hold 8 ps | in every SDC | in every SDC | |
@@ -75,46 +74,38 @@ their typical-only models and are estimates.
 Closed: the specification, plan and design review; the reference model, the
 RTL of both levels and the bench (all twelve runs pass at both levels);
 sizing at five collector entries; constraints by level and mode; the flow of
-both levels to GDS with a repair stage on each routed database; a buffer at
-every port; the uniform memories' inputs from `clk` registers alone and the
-uniform write word copied at its request edge, with `make reset-sim`
-failing on the earlier RTL and passing on the current one; the partition's
-floorplan sized for 48% utilization (47.9% in its log, `make targets` not
-run on it); at the partition, every sign-off check
-except slack, ir and routing (S23, where VSS now passes at 0.47%); the
-partition's scan shift (8 chains) and four-state simulations on E22; the
-top of the current RTL routed and repaired to GDS (E23) with hold met at
-every corner in its sign-off timing run and in the flat run (S24, FL11); CI. On
-the layout of bdeecea's RTL (E20, E21), which the current RTL replaces: hold in both levels' sign-off runs and in the flat
-run, port skew and clock slew at both levels, the top's static drop within
-its share, the scan shift and four-state simulations (8 and 38 chains), and
-the hand-off views (`make handoff`).
+both levels to GDS with a repair stage and a fix stage on each routed
+database; a buffer at every port; the uniform memories' inputs from `clk`
+registers alone and the uniform write word copied at its request edge, with
+`make reset-sim` failing on the earlier RTL and passing on the current one;
+the partition's floorplan at 48% utilization (47.9%, `make targets` on
+E22); whole sign-off runs of both levels of the current RTL (S23 on E22,
+S25 on E23, S27 on F6), in which DRC, LVS, crossings and power pass, and
+at the partition of F6 also routing, clocks and its static drop share; the scan shift and four-state simulations of E22 and E23 (8 and 38
+chains) and of F5 (8 chains); CI.
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
-- The partition of the floorplan of 142f836, which reached global route in a
-  trial (D6c), then the top against its views: the pins and the LEF's
-  supply straps move, so the top is built again from its floorplan.
-- Setup at the partition, -60.9 ps at SS on 102 endpoints (S23): the
-  exchange return tags (`xchg_ret_entry`, budget 360 ps), whose pins stood
-  at the south-east corner, select every lane's output registers across the
-  whole width. Their pins now stand at the centre, where D6c's global route
-  reads -22.9 ps on those paths against D5's -66.7 ps.
-- The partition's static drop on VDD, 0.556% at its north-east corner
-  (S23), where the last VDD M6 strap stood 4.4 um below the top row. In
-  142f836 the top M6 pair lies in the north pin strip and every bank channel
-  has three M5 pairs; a placement probe reads 0.314% on VDD and 0.331% on
-  VSS on D6c against 0.490% and 0.461% on D5, which is not a sign-off
-  figure.
-- One router rule marker in the partition, M3 corner spacing at
-  `u_operand_out/swizzled[62]` (S23), which the detailed route did not
-  report.
-- The top of the current RTL (E23, S24): setup -17.8 ps at SS on a hold
-  select into `u_part0` and the exchange return into `u_part3`, one slew
-  pin (`u_part3/uni_data[94]`, 0.3349 ns at SS), two M3 router markers at
-  the uniform macros' north band, and the flat run's -16.4 ps across the
-  boundary (FL11). Its whole sign-off run, `make targets`, the hand-off
-  views and its scan shift and four-state simulations were not run on it.
+- Setup at the partition, -23.1 ps at SS on 18 endpoints (S27 on F6): the
+  exchange return tags into the output registers (budget 360 ps), then the
+  crossbar's arrival match registers and the exchange outputs. The repair
+  stage's estimate was -3.6 ps, its detailed route left -42.9 ps, and the
+  fix stage's flavour swaps took that to -23.2 ps.
+- Slew at the partition: 26 crossbar input pins over 0.32 ns at SS, 28 at
+  TT and 46 at FF (S27), on the register files' read data nets, which the
+  detailed route after the repair stage lengthened beyond the repair's
+  margin (E22 had none).
+- The top against F5's views: GT11 reached global route (-145.0 ps at SS,
+  -31.5 ps of hold at FF, overflow 0, before repair), and DT11 routed it in detail with no router marker; its
+  repair, fix and finish stages and its sign-off are still to run, and so
+  are the flat run, `make targets` and the hand-off views on the new
+  layout.
+- The top of E23 (S25): setup -17.8 ps at SS on a hold select into
+  `u_part0` (three SLVT repeaters over about 220 ps of wire) and the
+  exchange return into `u_part3`, port skew 53.8 ps at
+  `u_ldret_station1/out_valid`, one slew pin (`u_part3/uni_data[94]`,
+  0.3349 ns at SS), two M3 router markers at the uniform macros' north band,
+  and the flat run's -16.4 ps across the boundary (FL11).
 - Release 1.0: no `make signoff` from a clean checkout has been run, and
   nothing is signed off.
 
@@ -221,7 +212,12 @@ Known weaknesses:
   extracted after routing, E3). Keeping the untouched wires and routing
   only the changed nets ran out of memory in the detailed route's first
   pass (E3b, E3c: about 0.75 GB for each percent of the pass at four
-  threads), so no repair round routes only what it changes yet.
+  threads, and 14.5 GB early in the first pass of F1, where 299 nets were
+  to be routed again), so no repair round routes only what it changes.
+  The fix stage after it therefore only swaps threshold voltage flavours,
+  which leaves every wire as it is (F5 on E24: -42.9 to -23.2 ps at SS)
+  but cannot mend a path whose cells are already SLVT or whose delay is in
+  its wires, such as the top's worst path on E23 (F3).
 - The flat run (FL2) counts 248 pins over the slew limit at SS and 121 at
   FF across both levels, which it reports but does not judge; the two
   sign-off runs judge each level's own pins (2 and 212 at SS).
@@ -229,6 +225,16 @@ Known weaknesses:
   partition's registers a mean clock latency of 295.9 ps at SS; in the flat
   run the partitions' own registers average 308.5 to 311.1 ps from their
   clock pins, 12.6 to 15.2 ps more.
+
+- In the separate checkout of this series, `make part-final
+  part-abstract` started again from synthesis twice and once from the
+  resize stage, although every stage's stamp matched its inputs by md5sum.
+  The first time, the rebuilt netlist and floorplan were identical to the
+  old ones (same md5) and the run was stopped in global placement. A make
+  with one stage's file as its goal (`make build/khiva_part/9_fix.odb`)
+  rebuilt only that stage. The cause was not found, so the rule that a
+  stage reruns only when the content of its inputs changes is not assured
+  for every goal.
 
 ## Layout of the repository
 
@@ -257,7 +263,8 @@ names their sources). Views that rest on the register files' and uniform
 memories' typical-only models give estimates. `make signoff` does all of
 that and then runs `signoff` on the partition and the top and the project's
 own checks below. A stage reruns only
-when the content of its inputs changes. `THREADS` sets the thread count of
+when the content of its inputs changes (with one exception seen, under
+Known weaknesses). `THREADS` sets the thread count of
 the placement stages and `ROUTE_THREADS` that of the clock tree and routing
 stages (both 8 by default), and runs repeat exactly at a fixed count.
 
@@ -283,7 +290,15 @@ again, with layer resistance weighed for the most critical nets and its
 clock nets held to M4 and M5, since its detailed route among kept guides
 did not converge (E16), and repairs once more on the global route's wires
 (`flow/top_reroute.tcl`). Every wire is routed again in detail (records E2,
-E3, X9, E15 and E18 in `runs/`). The routed partition's views and the top's
+E3, X9, E15 and E18 in `runs/`). A fix stage on the repaired database
+(`make part-fix`, `make top-fix`, `flow/eco_fix.tcl`) then extracts the
+wires again and, where a setup, slew or load check still misses, swaps
+the combinational cells on the failing paths, and the drivers of pins over
+a limit, to SLVT, and takes back a swap on a path that then misses hold.
+The kit's flavours of a cell have the same outline and pins, so no wire
+changes and the extracted wires stay valid; the stage stops if a cell
+changes otherwise or a net loses its wires. With nothing to repair it
+passes the database on unchanged. The routed partition's views and the top's
 hand-off views have their input setup and hold checks timed again with the
 derates, as tables of the input transition (`flow/view_checks.tcl`),
 because `write_timing_model` leaves the derates and the input slew out of
