@@ -1825,4 +1825,4 @@ The records below give the reports' own lines, the cause and the fix.
    dt10_top_route_and_partition_floorplan
    s25_top_signoff_and_fix_stage
 
-Pictures of both levels after detailed placement (GT11 and D6c) and of their final databases (E23 and F5) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.
+Pictures of both levels after detailed placement (GT11 and D6c) and of their final databases (E23 and F6) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.

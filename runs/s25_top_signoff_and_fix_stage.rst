@@ -223,8 +223,7 @@ stage repairs slew on its estimates with a 20% margin, and the detailed
 route after it lengthened these nets. The one pin traced,
 ``u_xbar/_28607_/A2``, is driven straight by a register file's output
 (``bank_data\[21\]``), which no flavour swap changes. ``make scan-sim-part``
-(8 chains) and ``make four-state-part`` pass on F5, whose netlist F6
-shares.
+(8 chains) and ``make four-state-part`` pass on F6.
 
 .. list-table::
    :header-rows: 1

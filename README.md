@@ -10,7 +10,7 @@ the register file and carries the L1 load-return bus from south to north in
 two cycles. The design is a top level, `khiva_oc`, and four copies of one
 hardened partition, `khiva_part`, each serving four lanes.
 
-![khiva_part after detailed routing, repair and the fix stage (run F5, floorplan of 142f836): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
+![khiva_part after detailed routing, repair and the fix stage (run F6, floorplan of 142f836): the register file macro row along the south edge with its bank channels and the register file straps, the collector, crossbar and output registers above it](runs/images/khiva_part_routed.png)
 
 The design is **not signed off**. The RTL was changed at commit 4480557 so
 that no reset reaches a uniform memory's pins between clock edges or changes
@@ -82,7 +82,7 @@ the partition's floorplan at 48% utilization (47.9%, `make targets` on
 E22); whole sign-off runs of both levels of the current RTL (S23 on E22,
 S25 on E23, S27 on F6), in which DRC, LVS, crossings and power pass, and
 at the partition of F6 also routing, clocks and its static drop share; the scan shift and four-state simulations of E22 and E23 (8 and 38
-chains) and of F5 (8 chains); CI.
+chains) and of F6 (8 chains); CI.
 
 Open, each with its cause in `signoff/pending` and the records in `runs/`:
 
@@ -95,7 +95,7 @@ Open, each with its cause in `signoff/pending` and the records in `runs/`:
   TT and 46 at FF (S27), on the register files' read data nets, which the
   detailed route after the repair stage lengthened beyond the repair's
   margin (E22 had none).
-- The top against F5's views: GT11 reached global route (-145.0 ps at SS,
+- The top against F6's views: GT11 reached global route (-145.0 ps at SS,
   -31.5 ps of hold at FF, overflow 0, before repair), and DT11 routed it in detail with no router marker; its
   repair, fix and finish stages and its sign-off are still to run, and so
   are the flat run, `make targets` and the hand-off views on the new
@@ -215,7 +215,7 @@ Known weaknesses:
   threads, and 14.5 GB early in the first pass of F1, where 299 nets were
   to be routed again), so no repair round routes only what it changes.
   The fix stage after it therefore only swaps threshold voltage flavours,
-  which leaves every wire as it is (F5 on E24: -42.9 to -23.2 ps at SS)
+  which leaves every wire as it is (F6 on E24: -42.9 to -23.2 ps at SS)
   but cannot mend a path whose cells are already SLVT or whose delay is in
   its wires, such as the top's worst path on E23 (F3).
 - The flat run (FL2) counts 248 pins over the slew limit at SS and 121 at
