@@ -1720,12 +1720,12 @@ routing. Area is the standard-cell area in the placed database.
    * - F5
      - khiva_part
      - 88427ec on E24
-     - fix stage (44 cells swapped to SLVT), finish, views
+     - fix stage (44 cells swapped to SLVT), finish, views; the router's patch shapes were lost (1,639 of 109,151 kept)
      - -23.2
      - -191
      - +11.8 (FF)
      - 
-     - 0 router markers
+     - 0 router markers, patches lost
      - 54,267
      - 63.9%
    * - GT11

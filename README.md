@@ -325,7 +325,7 @@ pin moved under a supply strap), and
 partition views in CI, so paths into the partitions are not judged there (its
 notes say so). The function checks and the flow steps run as two groups side
 by side, each step printing its time, and the run ends with a line
-`ci: N passed, N failed, T s` (981 s on a clean clone of 142f836).
+`ci: N passed, N failed, T s` (1,150 s on a clean clone of b9d6e09, beside the top's detailed route).
 
 ## The project's own checks
 
