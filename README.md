@@ -112,13 +112,18 @@ Open, each with its cause in `signoff/pending` and the records in `runs/`:
 The changes that led here, with their figures before and after, are in the
 run records under `runs/` and in the commit messages.
 
-RTL freeze: the RTL of commit f387b90 was frozen. It has changed three times
+RTL freeze: the RTL of commit f387b90 was frozen. It has changed four times
 since, each for a reason named in its commit: the assertions start at the
 first reset (992d695, netlist simulations of S1 and S2), each 64-bit group of
 a load-return station has its own clock gate (b01ce3e, the top's clock tree
-stage CT2), and the assertions wait until the reset pipeline has filled
-(3e871a8, a random start of the bench). The last of these leaves the
-synthesized partition netlist unchanged (same md5). Measured at floorplan, after scan insertion (the floorplan logs of
+stage CT2), the assertions wait until the reset pipeline has filled
+(3e871a8, a random start of the bench), and no reset reaches a uniform
+memory's pins between `clk` edges or changes a uniform write's word at its
+request edge (4480557, reset crossings). 3e871a8 leaves the synthesized
+partition netlist unchanged (same md5), and 4480557 changes modules of the
+top level only.
+
+Measured at floorplan, after scan insertion (the floorplan logs of
 the partition's P5 and the top's T4 runs):
 
 | Level | Cells | Cell area | Macro area | Outline |
