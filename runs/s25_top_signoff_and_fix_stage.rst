@@ -217,12 +217,16 @@ The floorplan of 142f836 meets the partition's share of the static drop
 router marker, so the rows for ir and routing are removed. Setup misses by
 23.1 ps on 18 endpoints (S23: 60.9 ps on 102), hold passes at every
 corner (+11.8 ps at FF), port skew reads 28.0 ps and clock slew 49.7 ps.
-The new miss is slew on the crossbar's inputs from the register files' read
-data (26 pins at SS, 28 at TT, 46 at FF), where E22 had none: the repair
-stage repairs slew on its estimates with a 20% margin, and the detailed
-route after it lengthened these nets. The one pin traced,
-``u_xbar/_28607_/A2``, is driven straight by a register file's output
-(``bank_data\[21\]``), which no flavour swap changes. ``make scan-sim-part``
+The new miss is slew on crossbar inputs (26 pins at SS, 28 at TT, 46 at
+FF), where E22 had none. Every one of the 46 pins lies on one of three nets,
+``u_xbar/net15284`` to ``net15286``, each driven by a BUFx16f that the
+repair stage's slew repair added (``wire15292`` to ``wire15294``) and
+carrying 50 to 54 loads over about 56 um. Their roots are three decoded
+selects of 128 loads each (``u_xbar/_31997_``, ``_32001_``, ``_32007_``),
+which on D6c's wires stood behind a single repeater with 455 to 492 ps of
+slew, so the repair stage's select trees, which then took only chains of two
+or more repeaters, left them to the slew repair on estimated wires. No
+flavour swap changes a BUFx16f that is already SLVT. ``make scan-sim-part``
 (8 chains) and ``make four-state-part`` pass on F6.
 
 .. list-table::

@@ -92,9 +92,9 @@ Open, each with its cause in `signoff/pending` and the records in `runs/`:
   stage's estimate was -3.6 ps, its detailed route left -42.9 ps, and the
   fix stage's flavour swaps took that to -23.2 ps.
 - Slew at the partition: 26 crossbar input pins over 0.32 ns at SS, 28 at
-  TT and 46 at FF (S27), on the register files' read data nets, which the
-  detailed route after the repair stage lengthened beyond the repair's
-  margin (E22 had none).
+  TT and 46 at FF (S27), all on three nets of about 50 loads that the repair
+  stage's slew repair made from three decoded selects of 128 loads (E22 had
+  none).
 - The top against F6's views: GT11 reached global route (-145.0 ps at SS,
   -31.5 ps of hold at FF, overflow 0, before repair), and DT11 routed it in detail with no router marker; its
   repair, fix and finish stages and its sign-off are still to run, and so
