@@ -86,11 +86,15 @@ proc show_macros_as_core {design} {
 # Slew repair at placement also strings the crossbar's decoded selects on
 # chains of repeaters across the crossbar band. In S17 the worst setup path
 # ran from xchg_ret_source[2] through three BUFx16f of about 27 loads each,
-# 254 ps at SS. A chain of two or more repeaters whose root is within the
-# setup margin goes, and its loads get a buffer for each group of at most 24,
-# at the group's centre, driven from the root. Nets that spread over more
-# than 200 um (the top's broadcasts) keep their chains, and chains to
-# macro pins are the write mask trees' below.
+# 254 ps at SS. A chain of repeaters whose root is within the setup margin,
+# or whose loads see over 250 ps of slew on the routed wires, goes, and its
+# loads get a buffer for each group of at most 24, at the group's centre,
+# driven from the root. Nets that spread over more than 200 um (the top's
+# broadcasts) keep their chains, and chains to macro pins are the write mask
+# trees' below. A single repeater counts as a chain: in S27 three decoded
+# selects of 128 loads each, behind one repeater and over 450 ps on D6c's
+# wires, were left to the slew repair, whose buffers on estimated wires
+# drove about 50 loads each over 56 um and 0.35 ns at SS after routing.
 proc is_repeater {inst} {
   return [expr {[regexp {^BUFx} [[$inst getMaster] getName]]
     && [regexp {^(load_slew|wire)[0-9]+$} [lindex [split [$inst getName] /] end]]}]
@@ -133,6 +137,7 @@ foreach net [$block getNets] {
   set depth 0
   set to_port 0
   set to_macro 0
+  set worst_slew 0.0
   set nets [list [list $net 0]]
   while {[llength $nets]} {
     set nets [lassign $nets current]
@@ -151,14 +156,19 @@ foreach net [$block getNets] {
         lappend nets [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
       } else {
         lassign [$iterm getAvgXY] found x y
-        lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+        set sink_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        lappend sinks [list $sink_name $x $y]
         if {[[$inst getMaster] isBlock]} {
           set to_macro 1
+        }
+        set slew [get_property [get_pins $sink_name] slew_max]
+        if {$slew ne "" && $slew ne "INF" && $slew > $worst_slew} {
+          set worst_slew $slew
         }
       }
     }
   }
-  if {$depth < 2 || [llength $sinks] < 24 || $to_port || $to_macro} {
+  if {$depth < 1 || [llength $sinks] < 24 || $to_port || $to_macro} {
     continue
   }
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
@@ -167,10 +177,10 @@ foreach net [$block getNets] {
     continue
   }
   set slack [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
-  if {$slack eq "" || $slack eq "INF" || $slack >= 50.0} {
+  if {($slack eq "" || $slack eq "INF" || $slack >= 50.0) && $worst_slew <= 250.0} {
     continue
   }
-  lappend select_roots [list [[$driver getInst] getName]/[[$driver getMTerm] getName] $chain $sinks $slack]
+  lappend select_roots [list [[$driver getInst] getName]/[[$driver getMTerm] getName] $chain $sinks $slack $worst_slew]
 }
 
 # The chains go before the incremental route starts: removing a branching
@@ -378,7 +388,7 @@ puts $handle "write mask: $mask_removed chain buffers removed, $mask_buffers buf
 # select tree buffers
 set select_buffers 0
 foreach root $select_roots {
-  lassign $root driver_pin chain sinks slack
+  lassign $root driver_pin chain sinks slack worst_slew
   foreach group [split_group $sinks 24] {
     set sum_x 0
     set sum_y 0
@@ -394,8 +404,8 @@ foreach root $select_roots {
       -buffer_name select_buffer$select_buffers -net_name select_net$select_buffers
     incr select_buffers
   }
-  puts $handle [format "select tree from %s, %.1f ps at ss, %d repeaters removed, %d loads" \
-    $driver_pin $slack [llength $chain] [llength $sinks]]
+  puts $handle [format "select tree from %s, %.1f ps at ss, slew up to %.1f ps, %d repeaters removed, %d loads" \
+    $driver_pin $slack $worst_slew [llength $chain] [llength $sinks]]
 }
 utl::info FLW 95 "eco: select trees of [llength $select_roots] roots, $select_removed chain buffers removed, $select_buffers buffers added"
 
