@@ -1783,6 +1783,72 @@ routing. Area is the standard-cell area in the placed database.
      - 0 router markers
      - 41,094
      - 50.5%
+   * - E25
+     - khiva_oc
+     - 899cc2a on DT11, views of F6
+     - repair stage, extracted by the fix stage
+     - -65.1
+     - -97
+     - +16.6 (FF)
+     - 
+     - 5 router markers
+     - 49,158
+     - 51.1%
+   * - F7
+     - khiva_oc
+     - 899cc2a on E25, views of F6
+     - fix stage (3 cells swapped to SLVT), finish, stream
+     - -54.6
+     - -87
+     - +16.6 (FF)
+     - 
+     - 5 router markers
+     - 49,158
+     - 51.1%
+   * - E26
+     - khiva_part
+     - 01bb695 (select trees behind one repeater) on D6c
+     - repair stage, extracted by the fix stage
+     - -56.3
+     - -148
+     - +8.7 (FF)
+     - 
+     - 0 router markers
+     - 54,314
+     - 63.9%
+   * - F8
+     - khiva_part
+     - 01bb695 on E26
+     - fix stage (7 cells swapped to SLVT), finish, views
+     - -8.9
+     - -9
+     - +8.7 (FF)
+     - 
+     - 0 router markers
+     - 54,314
+     - 63.9%
+   * - S28
+     - khiva_oc
+     - 899cc2a on F7, views of F6
+     - signoff, whole run: SIGNOFF OPEN (routing, slack, clocks, electrical, levels open)
+     - -54.6
+     - -87
+     - +18.6
+     - 
+     - 5 router markers; drc passes
+     - 
+     - 
+   * - S29
+     - khiva_part
+     - 01bb695 on F8
+     - signoff: SIGNOFF FAIL (the stale pending row for slew; slack open)
+     - -8.8
+     - -9
+     - +8.7 (FF)
+     - 
+     - 0; drc and lvs pass
+     - 
+     - 
 
 P4 and T3 were repeated at commit 691a324 from global placement on, with the
 stricter placement checks (every output needs a timed path), in a separate
@@ -1824,5 +1890,6 @@ The records below give the reports' own lines, the cause and the fix.
    d5_reset_crossings_and_partition_rebuild
    dt10_top_route_and_partition_floorplan
    s25_top_signoff_and_fix_stage
+   e25_top_repair_and_partition_select_trees
 
 Pictures of both levels after detailed placement (GT11 and D6c) and of their final databases (E23 and F6) are in ``images/``, from the finish stages' pictures reduced as ``make pictures`` does.

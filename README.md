@@ -26,9 +26,15 @@ drop pass. The flat run across E22 and E23 (FL11) misses setup at SS by
 142f836, which moves the exchange return pins to the centre of the south
 edge and changes the strap pattern, is now routed, repaired and fixed
 (F6): its finish stage reads -23.2 ps of setup at SS against E22's
--61.2 ps, with no router marker. Its sign-off run S27 passes DRC, LVS, routing, clocks and its share of the static drop (0.465% on VSS, 0.355% on VDD), and fails on slew (26 crossbar input pins over 0.32 ns at SS, 46 at FF, where E22 had none) and on setup (-23.1 ps on 18 endpoints). The top is
-built again against its views and routed in detail with no router marker (GT11, DT11);
-its repair, finish and sign-off are still to run. Every miss stands in
+-61.2 ps, with no router marker. Its sign-off run S27 passes DRC, LVS, routing, clocks and its share of the static drop (0.465% on VSS, 0.355% on VDD), and fails on slew (26 crossbar input pins over 0.32 ns at SS, 46 at FF, where E22 had none) and on setup (-23.1 ps on 18 endpoints). The top,
+built again against its views, repaired and fixed (F7), has had its whole
+sign-off run S28: DRC, LVS, crossings and its static drop pass, and setup
+misses by 54.6 ps at SS on the exchange return into `u_part3`, 233 port
+registers are over the 50 ps port skew limit (63.8 ps at worst), one pin is
+over the slew limit (0.3225 ns) and five router markers remain at u_sram0.
+The partition repaired again with select trees behind a single repeater
+(F8, commit 01bb695) has no slew pin and misses setup by 8.8 ps on one
+endpoint (S29); the top has not yet been repaired against its views. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -91,10 +97,14 @@ Open, each with its cause in `signoff/pending` and the records in `runs/`:
   crossbar's arrival match registers and the exchange outputs. The repair
   stage's estimate was -3.6 ps, its detailed route left -42.9 ps, and the
   fix stage's flavour swaps took that to -23.2 ps.
-- Slew at the partition: 26 crossbar input pins over 0.32 ns at SS, 28 at
-  TT and 46 at FF (S27), all on three nets of about 50 loads that the repair
-  stage's slew repair made from three decoded selects of 128 loads (E22 had
-  none).
+- Setup at the partition of F8, -8.8 ps at SS on one endpoint (S29). The
+  slew pins of S27 are gone in S29.
+- The top of F7 against F6's views (S28): setup -54.6 ps at SS on the
+  exchange return into `u_part3`, port skew 63.8 ps at SS on 233 port
+  registers, one slew pin (`u_part3/uni_data[70]`, 0.3225 ns) and five
+  router markers at u_sram0's north and east edges. The top is still to be
+  repaired against F8's views, and the flat run, `make targets`, the
+  hand-off views and pictures are still to run on the new layouts.
 - The top against F6's views: GT11 reached global route (-145.0 ps at SS,
   -31.5 ps of hold at FF, overflow 0, before repair), and DT11 routed it in detail with no router marker; its
   repair, fix and finish stages and its sign-off are still to run, and so
